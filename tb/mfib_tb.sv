@@ -53,7 +53,6 @@ module mfib_tb;
   int    latency_count;
   real   window_start_ns;
   real   window_end_ns;
-  logic  finished;
 
   logic [7:0]   ctrl;
   logic [191:0] line_request;
@@ -92,22 +91,18 @@ module mfib_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
-    finished = 1'b1;
     $finish;
   endtask
 
-  // clocks
-  initial begin
-    clk = 1'b0;
-    wait (half_period_ns > 0.0);
+  // clocks and watchdog, forked once the period is known, since a gate-level run fills variables at random
+  task automatic run_clock();
     forever begin
       #(half_period_ns);
       clk = ~clk;
     end
-  end
+  endtask
 
-  initial begin
-    scan_clk = 1'b0;
+  task automatic run_scan_clock();
     forever begin
       wait (test_mode === 1'b1);
       while (test_mode === 1'b1) begin
@@ -116,24 +111,20 @@ module mfib_tb;
       end
       scan_clk = 1'b0;
     end
-  end
+  endtask
+
+  task automatic run_watchdog();
+    #(2.0 * half_period_ns * (MAX_LINES + 100) + 200.0 * SCAN_HALF_PERIOD_NS);
+    $error("watchdog: run did not end at cycle %0d", cycle);
+    mismatches = mismatches + 1;
+    finish_run();
+  endtask
 
   // scan data, shifted in only while shift is enabled
   always @(negedge scan_clk) begin
-    if (scan_en === 1'b1) begin
+    if (test_mode === 1'b1 && scan_en === 1'b1) begin
       scan_pattern = {scan_pattern[38:0], scan_pattern[39] ^ scan_pattern[38] ^ scan_pattern[20] ^ scan_pattern[18]};
       scan_in = scan_pattern;
-    end
-  end
-
-  // watchdog
-  initial begin
-    wait (half_period_ns > 0.0);
-    #(2.0 * half_period_ns * (MAX_LINES + 100) + 200.0 * SCAN_HALF_PERIOD_NS);
-    if (finished !== 1'b1) begin
-      $error("watchdog: run did not end at cycle %0d", cycle);
-      mismatches = mismatches + 1;
-      finish_run();
     end
   end
 
@@ -143,6 +134,8 @@ module mfib_tb;
 `endif
 
   initial begin
+    clk = 1'b0;
+    scan_clk = 1'b0;
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -159,7 +152,6 @@ module mfib_tb;
     latency_count = 0;
     window_start_ns = 0.0;
     window_end_ns = 0.0;
-    finished = 1'b0;
     half_period_ns = 0.0;
     for (int tag = 0; tag < 65536; tag++)
       sent_cycle[tag] = -1;
@@ -190,6 +182,11 @@ module mfib_tb;
     end
 
     half_period_ns = period_ns / 2.0;
+    fork
+      run_clock();
+      run_scan_clock();
+      run_watchdog();
+    join_none
 
     forever begin
       ctrl = vectors[cycle][7:0];

@@ -752,8 +752,14 @@ def run_reset_start():
     s.lookup(rng.getrandbits(72), 0)
     s.idle(14)
 
+    # a reset in the middle of the sweep starts it again
     release = s.reset(settle=False)
-    s.idle(RELEASE_NOT_READY - 1)
+    s.idle(20)
+    s.lookup(rng.getrandbits(72), 0)
+    s.idle(19)
+    release = s.reset(settle=False)
+    s.idle(RELEASE_NOT_READY - 2)
+    s.read_entry(2, 0, slots[(2, 0)])
     s.lookup(rng.getrandbits(72), 0)
     assert s.now == release + RELEASE_NOT_READY
     s.write_entry(1, 9, slots[(1, 9)], make_entry(0x123, ones(72), 7))
@@ -895,8 +901,8 @@ def run_random(seed):
     pool = rng.sample([(partition, bucket, slot) for (partition, bucket) in bucket_region for slot in range(16)], 40)
     written = {}
     overflow_written = {}
-    cycles = 1500
-    reset_at = rng.randrange(600, 1000)
+    cycles = 2500
+    reset_at = rng.randrange(1000, 1500)
 
     def setup():
         s.reset(rng.randrange(8, 11))
@@ -918,8 +924,8 @@ def run_random(seed):
         interfaces = [rng.randrange(4) if rng.random() < 0.7 else None for _ in range(4)]
         return make_result(interfaces, rng.getrandbits(24))
 
-    def inversion():
-        return rng.randrange(1, 4) if rng.random() < 0.03 else 0
+    def inversion(share=0.03):
+        return rng.randrange(1, 4) if rng.random() < share else 0
 
     def lookup():
         choice = rng.random()
@@ -957,7 +963,7 @@ def run_random(seed):
             index = rng.randrange(16)
             entry = new_entry(None, None)
             overflow_written[index] = entry
-            s.write_overflow(index, entry, inversion(), gap=False)
+            s.write_overflow(index, entry, inversion(0.01), gap=False)
         else:
             s.write_overflow_result(rng.randrange(16), new_result(), inversion(), gap=False)
 
