@@ -74,8 +74,17 @@ cmd_op Command      Acts when
 ====== ============ ==================================================================
 
 For an entry write, ``cmd_data`` is {parity inversion[1:0], entry[157:0]}. For a pivot write
-it is the pivot in [80:0]. The top never sends a command in the cycle after an entry
-write, and sends none until the partition's bucket sweep after reset has ended.
+it is the pivot in [80:0]. An entry read returns the stored 160-bit entry, parity bits
+included, and a pivot read returns {valid, mask, value} in [80:0]. The top never sends a
+command in the cycle after an entry write, and sends none until the partition's bucket
+sweep after reset has ended.
+
+The partition registers ``rst_n`` once at its pin. While that register is low, the pivot
+valid bits and every stage's valid bit are cleared and the macros are neither read nor
+written. In the 64 cycles after it goes high, the partition writes zeros to bucket words 0
+to 63, one a cycle. ``rst_n`` must be low for at least 2 cycles. A pivot's mask and value
+are not reset, so after reset a pivot read returns valid 0 and a mask and value that are
+unknown until the pivot is written.
 
 Request
 -------

@@ -1,0 +1,46 @@
+include = "signoff/mfib.limits.toml"
+design = "designs/mfib.json"
+
+[files]
+synth = "build/mfib/synth.v"
+def = "build/mfib/final.def"
+gds = "build/mfib/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib_shift.sdc"]
+
+[[macro]]
+name = "mfib_part"
+lef = "build/mfib_part/views/mfib_part.lef"
+gds = "build/mfib_part/final.gds"
+lib = { slow = "build/mfib_part/views/mfib_part_SS.lib", typical = "build/mfib_part/views/mfib_part_TT.lib", fast = "build/mfib_part/views/mfib_part_FF.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and enters through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before the clocks start and held for the whole test"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
