@@ -45,7 +45,6 @@ module mfib (
   logic [159:0] cmd_data;
   logic stage1_valid;
   logic [3:0] stage1_op;
-  logic [2:0] stage1_code;
   logic [15:0] stage1_tag;
   logic [11:0] stage1_address;
   logic [159:0] stage1_payload;
@@ -65,7 +64,6 @@ module mfib (
     .cmd_data    (cmd_data),
     .out_valid   (stage1_valid),
     .out_op      (stage1_op),
-    .out_code    (stage1_code),
     .out_tag     (stage1_tag),
     .out_address (stage1_address),
     .out_payload (stage1_payload)
@@ -186,7 +184,7 @@ module mfib (
     .in_valid     (stage1_valid),
     .in_op        (stage1_op),
     .in_index     (stage1_address[3:0]),
-    .in_payload   (stage1_payload),
+    .in_data      (stage1_payload),
     .read_entry   (overflow_entry),
     .out_hit      (overflow_hit),
     .out_prio     (overflow_prio),
@@ -197,7 +195,6 @@ module mfib (
   // spine delay line, edges 2 to 7
   logic stage7_valid;
   logic [3:0] stage7_op;
-  logic [2:0] stage7_code;
   logic [15:0] stage7_tag;
   logic [11:0] stage7_address;
   logic [159:0] stage7_payload;
@@ -208,14 +205,12 @@ module mfib (
     .scan_en        (scan_en),
     .in_valid       (stage1_valid),
     .in_op          (stage1_op),
-    .in_code        (stage1_code),
     .in_tag         (stage1_tag),
     .in_address     (stage1_address),
     .in_result      ({stage1_payload[159:158], stage1_payload[75:0]}),
     .overflow_entry (overflow_entry),
     .out_valid      (stage7_valid),
     .out_op         (stage7_op),
-    .out_code       (stage7_code),
     .out_tag        (stage7_tag),
     .out_address    (stage7_address),
     .out_payload    (stage7_payload)
@@ -224,7 +219,6 @@ module mfib (
   // merge, edges 8 to 10
   logic stage10_valid;
   logic [3:0] stage10_op;
-  logic [2:0] stage10_code;
   logic [15:0] stage10_tag;
   logic [11:0] stage10_address;
   logic [159:0] stage10_payload;
@@ -247,13 +241,11 @@ module mfib (
     .overflow_error (overflow_error),
     .in_valid       (stage7_valid),
     .in_op          (stage7_op),
-    .in_code        (stage7_code),
     .in_tag         (stage7_tag),
     .in_address     (stage7_address),
     .in_payload     (stage7_payload),
     .out_valid      (stage10_valid),
     .out_op         (stage10_op),
-    .out_code       (stage10_code),
     .out_tag        (stage10_tag),
     .out_address    (stage10_address),
     .out_payload    (stage10_payload),
@@ -265,7 +257,6 @@ module mfib (
   // result tables, edges 11 and 12
   logic stage12_valid;
   logic [3:0] stage12_op;
-  logic [2:0] stage12_code;
   logic [15:0] stage12_tag;
   logic [11:0] stage12_address;
   logic stage12_hit;
@@ -281,7 +272,6 @@ module mfib (
     .scan_en     (scan_en),
     .in_valid    (stage10_valid),
     .in_op       (stage10_op),
-    .in_code     (stage10_code),
     .in_tag      (stage10_tag),
     .in_address  (stage10_address),
     .in_payload  (stage10_payload),
@@ -290,7 +280,6 @@ module mfib (
     .in_error    (stage10_error),
     .out_valid   (stage12_valid),
     .out_op      (stage12_op),
-    .out_code    (stage12_code),
     .out_tag     (stage12_tag),
     .out_address (stage12_address),
     .out_hit     (stage12_hit),
@@ -306,7 +295,6 @@ module mfib (
     .scan_en    (scan_en),
     .in_valid   (stage12_valid),
     .in_op      (stage12_op),
-    .in_code    (stage12_code),
     .in_tag     (stage12_tag),
     .in_address (stage12_address),
     .in_hit     (stage12_hit),

@@ -5,16 +5,13 @@ module mfib_overflow (
   input  logic         in_valid,
   input  logic [3:0]   in_op,
   input  logic [3:0]   in_index,
-  input  logic [159:0] in_payload,
+  input  logic [159:0] in_data,
   output logic [159:0] read_entry,
   output logic         out_hit,
   output logic [12:0]  out_prio,
   output logic [3:0]   out_index,
   output logic         out_error
 );
-
-  localparam logic [3:0] OP_LOOKUP = 4'd0;
-  localparam logic [3:0] OP_WRITE = 4'd5;
 
   // a wins a tie
   function automatic logic beats(
@@ -26,18 +23,48 @@ module mfib_overflow (
     return hit_a & (~hit_b | (prio_a >= prio_b));
   endfunction
 
+  // commands from the overflow input register
   logic lookup;
-  logic write;
+  logic write_request;
 
-  assign lookup = in_valid & (in_op == OP_LOOKUP);
-  assign write = in_valid & (in_op == OP_WRITE) & reset_n;
+  assign lookup = in_valid & (in_op == 4'd0);
+  assign write_request = in_valid & (in_op == 4'd5);
 
-  // parity of the written entry
+  // write register; the parity tree and the fan-out to the entries take a stage of their own
   logic parity0;
   logic parity1;
+  logic store_q;
+  logic store_clk;
+  logic [3:0] store_index_q;
+  logic [159:0] store_entry_q;
 
-  assign parity0 = ^in_payload[78:0] ^ in_payload[158];
-  assign parity1 = ^in_payload[157:79] ^ in_payload[159];
+  assign parity0 = ^in_data[78:0] ^ in_data[158];
+  assign parity1 = ^in_data[157:79] ^ in_data[159];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      store_q <= 1'b0;
+    end else begin
+      store_q <= write_request;
+    end
+  end
+
+  mfib_icg u_store_gate (
+    .clk         (clk),
+    .enable      (write_request),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_index_q <= in_index;
+    store_entry_q <= {parity1, parity0, in_data[157:0]};
+  end
+
+  // writes in the cycle that enters reset are dropped
+  logic write;
+
+  assign write = store_q & reset_n;
 
   // valid bits
   logic valid_clk;
@@ -54,12 +81,13 @@ module mfib_overflow (
     if (!reset_n) begin
       valid_q <= '0;
     end else begin
-      valid_q[in_index] <= in_payload[157];
+      valid_q[store_index_q] <= store_entry_q[157];
     end
   end
 
   // entries
   logic [159:0] entry [16];
+  logic [12:0] entry_prio [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic entry_clk;
@@ -67,127 +95,153 @@ module mfib_overflow (
 
     mfib_icg u_gate (
       .clk         (clk),
-      .enable      (write & (in_index == 4'(i))),
+      .enable      (write & (store_index_q == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      body_q <= {parity1, parity0, in_payload[156:0]};
+      body_q <= {store_entry_q[159:158], store_entry_q[156:0]};
     end
 
     assign entry[i] = {body_q[158:157], valid_q[i], body_q[156:0]};
+    assign entry_prio[i] = body_q[156:144];
   end
 
   assign read_entry = entry[in_index];
 
   // match
-  logic [71:0] key;
   logic [15:0] match;
   logic [15:0] bad;
-  logic [12:0] entry_prio [16];
-
-  assign key = in_payload[71:0];
 
   for (genvar i = 0; i < 16; i++) begin : g_match
     logic parity_good;
 
     assign parity_good = ~(^entry[i][78:0] ^ entry[i][158]) & ~(^entry[i][157:79] ^ entry[i][159]);
-    assign match[i] = entry[i][157] & parity_good & ~|((key ^ entry[i][71:0]) & entry[i][143:72]);
+    assign match[i] = entry[i][157] & parity_good & ~|((in_data[71:0] ^ entry[i][71:0]) & entry[i][143:72]);
     assign bad[i] = entry[i][157] & ~parity_good;
-    assign entry_prio[i] = entry[i][156:144];
   end
 
-  // select 16 to 8
-  logic [7:0] pair_hit;
-  logic [7:0][12:0] pair_prio;
-  logic [7:0] pair_upper;
+  logic [3:2] lookup_stage_q;
+  logic [15:0] match_q;
+  logic [7:2] error_q;
 
-  for (genvar k = 0; k < 8; k++) begin : g_pair
-    assign pair_upper[k] = ~beats(match[2*k], entry_prio[2*k], match[2*k+1], entry_prio[2*k+1]);
-    assign pair_hit[k] = match[2*k] | match[2*k+1];
-    assign pair_prio[k] = pair_upper[k] ? entry_prio[2*k+1] : entry_prio[2*k];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_stage_q <= '0;
+    end else begin
+      lookup_stage_q <= {lookup_stage_q[2], lookup};
+    end
   end
 
-  logic lookup_clk;
-  logic [7:0] pair_hit_q;
-  logic [7:0][12:0] pair_prio_q;
-  logic [7:0] pair_upper_q;
-  logic pair_error_q;
+  always_ff @(posedge clk) begin
+    match_q <= match;
+    error_q <= {error_q[6:2], |bad};
+  end
 
-  mfib_icg u_lookup_gate (
+  // Priorities are read from the entries a cycle after the match. No write lands in between, since a
+  // write lands at the end of the match stage of the slot after it, and that slot is idle.
+  logic [7:0] level1_hit;
+  logic [7:0][12:0] level1_prio;
+  logic [7:0] level1_upper;
+
+  for (genvar k = 0; k < 8; k++) begin : g_level1
+    assign level1_upper[k] = ~beats(match_q[2*k], entry_prio[2*k], match_q[2*k+1], entry_prio[2*k+1]);
+    assign level1_hit[k] = match_q[2*k] | match_q[2*k+1];
+    assign level1_prio[k] = level1_upper[k] ? entry_prio[2*k+1] : entry_prio[2*k];
+  end
+
+  logic level1_clk;
+  logic [7:0] level1_hit_q;
+  logic [7:0][12:0] level1_prio_q;
+  logic [7:0] level1_index_q;
+
+  mfib_icg u_level1_gate (
     .clk         (clk),
-    .enable      (lookup),
+    .enable      (lookup_stage_q[2]),
     .test_enable (scan_en),
-    .gated_clk   (lookup_clk)
+    .gated_clk   (level1_clk)
   );
 
-  always_ff @(posedge lookup_clk) begin
-    pair_hit_q <= pair_hit;
-    pair_prio_q <= pair_prio;
-    pair_upper_q <= pair_upper;
-    pair_error_q <= |bad;
+  always_ff @(posedge level1_clk) begin
+    level1_hit_q <= level1_hit;
+    level1_prio_q <= level1_prio;
+    level1_index_q <= level1_upper;
   end
 
-  // select 8 to 2
-  logic [3:0] quad_hit;
-  logic [3:0][12:0] quad_prio;
-  logic [3:0][1:0] quad_index;
+  // select 8 to 4
+  logic [3:0] level2_hit;
+  logic [3:0][12:0] level2_prio;
+  logic [3:0][1:0] level2_index;
 
-  for (genvar k = 0; k < 4; k++) begin : g_quad
+  for (genvar k = 0; k < 4; k++) begin : g_level2
     logic upper;
 
-    assign upper = ~beats(pair_hit_q[2*k], pair_prio_q[2*k], pair_hit_q[2*k+1], pair_prio_q[2*k+1]);
-    assign quad_hit[k] = pair_hit_q[2*k] | pair_hit_q[2*k+1];
-    assign quad_prio[k] = upper ? pair_prio_q[2*k+1] : pair_prio_q[2*k];
-    assign quad_index[k] = {upper, upper ? pair_upper_q[2*k+1] : pair_upper_q[2*k]};
+    assign upper = ~beats(level1_hit_q[2*k], level1_prio_q[2*k], level1_hit_q[2*k+1], level1_prio_q[2*k+1]);
+    assign level2_hit[k] = level1_hit_q[2*k] | level1_hit_q[2*k+1];
+    assign level2_prio[k] = upper ? level1_prio_q[2*k+1] : level1_prio_q[2*k];
+    assign level2_index[k] = {upper, upper ? level1_index_q[2*k+1] : level1_index_q[2*k]};
   end
 
-  logic [1:0] half_hit;
-  logic [1:0][12:0] half_prio;
-  logic [1:0][2:0] half_index;
+  logic level2_clk;
+  logic [3:0] level2_hit_q;
+  logic [3:0][12:0] level2_prio_q;
+  logic [3:0][1:0] level2_index_q;
 
-  for (genvar k = 0; k < 2; k++) begin : g_half
+  mfib_icg u_level2_gate (
+    .clk         (clk),
+    .enable      (lookup_stage_q[3]),
+    .test_enable (scan_en),
+    .gated_clk   (level2_clk)
+  );
+
+  always_ff @(posedge level2_clk) begin
+    level2_hit_q <= level2_hit;
+    level2_prio_q <= level2_prio;
+    level2_index_q <= level2_index;
+  end
+
+  // select 4 to 2
+  logic [1:0] level3_hit;
+  logic [1:0][12:0] level3_prio;
+  logic [1:0][2:0] level3_index;
+
+  for (genvar k = 0; k < 2; k++) begin : g_level3
     logic upper;
 
-    assign upper = ~beats(quad_hit[2*k], quad_prio[2*k], quad_hit[2*k+1], quad_prio[2*k+1]);
-    assign half_hit[k] = quad_hit[2*k] | quad_hit[2*k+1];
-    assign half_prio[k] = upper ? quad_prio[2*k+1] : quad_prio[2*k];
-    assign half_index[k] = {upper, upper ? quad_index[2*k+1] : quad_index[2*k]};
+    assign upper = ~beats(level2_hit_q[2*k], level2_prio_q[2*k], level2_hit_q[2*k+1], level2_prio_q[2*k+1]);
+    assign level3_hit[k] = level2_hit_q[2*k] | level2_hit_q[2*k+1];
+    assign level3_prio[k] = upper ? level2_prio_q[2*k+1] : level2_prio_q[2*k];
+    assign level3_index[k] = {upper, upper ? level2_index_q[2*k+1] : level2_index_q[2*k]};
   end
 
-  logic [1:0] half_hit_q;
-  logic [1:0][12:0] half_prio_q;
-  logic [1:0][2:0] half_index_q;
-  logic half_error_q;
+  logic [1:0] level3_hit_q;
+  logic [1:0][12:0] level3_prio_q;
+  logic [1:0][2:0] level3_index_q;
 
   always_ff @(posedge clk) begin
-    half_hit_q <= half_hit;
-    half_prio_q <= half_prio;
-    half_index_q <= half_index;
-    half_error_q <= pair_error_q;
+    level3_hit_q <= level3_hit;
+    level3_prio_q <= level3_prio;
+    level3_index_q <= level3_index;
   end
 
-  // select 2 to 1
+  // select 2 to 1, then one register beside the merge
   logic winner_upper;
-  logic [18:0] winner;
+  logic [1:0][17:0] winner_q;
 
-  assign winner_upper = ~beats(half_hit_q[0], half_prio_q[0], half_hit_q[1], half_prio_q[1]);
-  assign winner = {
-    half_hit_q[0] | half_hit_q[1],
-    winner_upper ? half_prio_q[1] : half_prio_q[0],
-    winner_upper,
-    winner_upper ? half_index_q[1] : half_index_q[0],
-    half_error_q
-  };
-
-  // winner delay to the merge, edges 4 to 7
-  logic [3:0][18:0] winner_q;
+  assign winner_upper = ~beats(level3_hit_q[0], level3_prio_q[0], level3_hit_q[1], level3_prio_q[1]);
 
   always_ff @(posedge clk) begin
-    winner_q <= {winner_q[2:0], winner};
+    winner_q[0] <= {
+      level3_hit_q[0] | level3_hit_q[1],
+      winner_upper ? level3_prio_q[1] : level3_prio_q[0],
+      winner_upper,
+      winner_upper ? level3_index_q[1] : level3_index_q[0]
+    };
+    winner_q[1] <= winner_q[0];
   end
 
-  assign {out_hit, out_prio, out_index, out_error} = winner_q[3];
+  assign {out_hit, out_prio, out_index} = winner_q[1];
+  assign out_error = error_q[7];
 
 endmodule

@@ -13,7 +13,6 @@ module mfib_request #(
   output logic [159:0] cmd_data,
   output logic         out_valid,
   output logic [3:0]   out_op,
-  output logic [2:0]   out_code,
   output logic [15:0]  out_tag,
   output logic [11:0]  out_address,
   output logic [159:0] out_payload
@@ -22,7 +21,7 @@ module mfib_request #(
   // requests are answered not ready for this many cycles after reset, which covers the bucket sweep
   localparam int NOT_READY_CYCLES = 80;
 
-  localparam logic [3:0] OP_NONE = 4'd15;
+  localparam logic [3:0] OP_ERROR = 4'd15;
 
   // request register
   logic request_valid_q;
@@ -120,7 +119,6 @@ module mfib_request #(
   // spine and overflow input
   logic valid_q;
   logic [3:0] op_q;
-  logic [2:0] code_q;
   logic [15:0] tag_q;
   logic [11:0] address_q;
   logic [159:0] payload_q;
@@ -133,17 +131,16 @@ module mfib_request #(
     end
   end
 
+  // a refused request carries its error code in the address field
   always_ff @(posedge clk) begin
-    op_q <= accepted ? opcode : OP_NONE;
-    code_q <= code;
+    op_q <= accepted ? opcode : OP_ERROR;
     tag_q <= request_q[187:172];
-    address_q <= address;
+    address_q <= accepted ? address : {9'b0, code};
     payload_q <= request_q[159:0];
   end
 
   assign out_valid = valid_q;
   assign out_op = op_q;
-  assign out_code = code_q;
   assign out_tag = tag_q;
   assign out_address = address_q;
   assign out_payload = payload_q;

@@ -4,7 +4,6 @@ module mfib_response (
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [3:0]   in_op,
-  input  logic [2:0]   in_code,
   input  logic [15:0]  in_tag,
   input  logic [11:0]  in_address,
   input  logic         in_hit,
@@ -40,19 +39,18 @@ module mfib_response (
   logic read;
   logic respond;
 
-  assign error = (in_code != 3'd0);
-  assign lookup = ~error & (in_op == 4'd0);
-  assign read = ~error & (
-    (in_op == 4'd2) | (in_op == 4'd4) | (in_op == 4'd6) | (in_op == 4'd8) | (in_op == 4'd10)
-  );
+  // a refused request carries its error code in the address field
+  assign error = (in_op == 4'd15);
+  assign lookup = (in_op == 4'd0);
+  assign read = (in_op == 4'd2) | (in_op == 4'd4) | (in_op == 4'd6) | (in_op == 4'd8) | (in_op == 4'd10);
   assign respond = reset_n & in_valid & (error | lookup | read);
 
-  // format
-  logic [191:0] response;
+  // format; the kind is at most 3, so its upper two bits are tied off at the port
+  logic [189:0] response;
 
   always_comb begin
     response = '0;
-    response[191:188] = {2'b00, error | read, error | lookup};
+    response[189:188] = {error | read, error | lookup};
     response[187:172] = in_tag;
     if (lookup) begin
       response[171] = in_hit;
@@ -65,14 +63,14 @@ module mfib_response (
       response[159:0] = in_data;
     end
     if (error) begin
-      response[171:168] = {1'b0, in_code};
+      response[171:168] = {1'b0, in_address[2:0]};
     end
   end
 
   // response register
   logic valid_q;
   logic data_clk;
-  logic [191:0] data_q;
+  logic [189:0] data_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -95,6 +93,6 @@ module mfib_response (
   end
 
   assign rsp_valid = valid_q;
-  assign rsp_data = data_q;
+  assign rsp_data = {2'b00, data_q};
 
 endmodule

@@ -6,7 +6,6 @@ module mfib_result #(
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [3:0]   in_op,
-  input  logic [2:0]   in_code,
   input  logic [15:0]  in_tag,
   input  logic [11:0]  in_address,
   input  logic [159:0] in_payload,
@@ -15,7 +14,6 @@ module mfib_result #(
   input  logic         in_error,
   output logic         out_valid,
   output logic [3:0]   out_op,
-  output logic [2:0]   out_code,
   output logic [15:0]  out_tag,
   output logic [11:0]  out_address,
   output logic         out_hit,
@@ -103,7 +101,6 @@ module mfib_result #(
   // result access stage
   logic valid_q;
   logic [3:0] op_q;
-  logic [2:0] code_q;
   logic [15:0] tag_q;
   logic [11:0] address_q;
   logic hit_q;
@@ -124,7 +121,6 @@ module mfib_result #(
 
   always_ff @(posedge clk) begin
     op_q <= in_op;
-    code_q <= in_code;
     tag_q <= in_tag;
     address_q <= in_address;
     hit_q <= in_hit;
@@ -185,7 +181,6 @@ module mfib_result #(
   // control to the response
   logic valid_out_q;
   logic [3:0] op_out_q;
-  logic [2:0] code_out_q;
   logic [15:0] tag_out_q;
   logic [11:0] address_out_q;
   logic hit_out_q;
@@ -202,7 +197,6 @@ module mfib_result #(
 
   always_ff @(posedge clk) begin
     op_out_q <= op_q;
-    code_out_q <= code_q;
     tag_out_q <= tag_q;
     address_out_q <= address_q;
     hit_out_q <= hit_q;
@@ -212,7 +206,6 @@ module mfib_result #(
 
   assign out_valid = valid_out_q;
   assign out_op = op_out_q;
-  assign out_code = code_out_q;
   assign out_tag = tag_out_q;
   assign out_address = address_out_q;
   assign out_hit = hit_out_q;

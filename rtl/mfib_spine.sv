@@ -4,14 +4,12 @@ module mfib_spine (
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [3:0]   in_op,
-  input  logic [2:0]   in_code,
   input  logic [15:0]  in_tag,
   input  logic [11:0]  in_address,
   input  logic [77:0]  in_result,
   input  logic [159:0] overflow_entry,
   output logic         out_valid,
   output logic [3:0]   out_op,
-  output logic [2:0]   out_code,
   output logic [15:0]  out_tag,
   output logic [11:0]  out_address,
   output logic [159:0] out_payload
@@ -30,7 +28,6 @@ module mfib_spine (
   // control delay line
   logic [LAST:FIRST] valid_q;
   logic [LAST:FIRST][3:0] op_q;
-  logic [LAST:FIRST][2:0] code_q;
   logic [LAST:FIRST][15:0] tag_q;
   logic [LAST:FIRST][11:0] address_q;
 
@@ -44,14 +41,12 @@ module mfib_spine (
 
   always_ff @(posedge clk) begin
     op_q <= {op_q[LAST-1:FIRST], in_op};
-    code_q <= {code_q[LAST-1:FIRST], in_code};
     tag_q <= {tag_q[LAST-1:FIRST], in_tag};
     address_q <= {address_q[LAST-1:FIRST], in_address};
   end
 
   assign out_valid = valid_q[LAST];
   assign out_op = op_q[LAST];
-  assign out_code = code_q[LAST];
   assign out_tag = tag_q[LAST];
   assign out_address = address_q[LAST];
 
