@@ -23,48 +23,16 @@ module mfib_overflow (
     return hit_a & (~hit_b | (prio_a >= prio_b));
   endfunction
 
-  // commands from the overflow input register
+  // commands from the overflow input register; no entry is written at an edge in reset
   logic lookup;
-  logic write_request;
-
-  assign lookup = in_valid & (in_op == 4'd0);
-  assign write_request = in_valid & (in_op == 4'd5);
-
-  // write register; the parity tree and the fan-out to the entries take a stage of their own
+  logic write;
   logic parity0;
   logic parity1;
-  logic store_q;
-  logic store_clk;
-  logic [3:0] store_index_q;
-  logic [159:0] store_entry_q;
 
+  assign lookup = in_valid & (in_op == 4'd0);
+  assign write = in_valid & (in_op == 4'd5) & reset_n;
   assign parity0 = ^in_data[78:0] ^ in_data[158];
   assign parity1 = ^in_data[157:79] ^ in_data[159];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      store_q <= 1'b0;
-    end else begin
-      store_q <= write_request;
-    end
-  end
-
-  mfib_icg u_store_gate (
-    .clk         (clk),
-    .enable      (write_request),
-    .test_enable (scan_en),
-    .gated_clk   (store_clk)
-  );
-
-  always_ff @(posedge store_clk) begin
-    store_index_q <= in_index;
-    store_entry_q <= {parity1, parity0, in_data[157:0]};
-  end
-
-  // writes in the cycle that enters reset are dropped
-  logic write;
-
-  assign write = store_q & reset_n;
 
   // valid bits
   logic valid_clk;
@@ -81,7 +49,7 @@ module mfib_overflow (
     if (!reset_n) begin
       valid_q <= '0;
     end else begin
-      valid_q[store_index_q] <= store_entry_q[157];
+      valid_q[in_index] <= in_data[157];
     end
   end
 
@@ -95,13 +63,13 @@ module mfib_overflow (
 
     mfib_icg u_gate (
       .clk         (clk),
-      .enable      (write & (store_index_q == 4'(i))),
+      .enable      (write & (in_index == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      body_q <= {store_entry_q[159:158], store_entry_q[156:0]};
+      body_q <= {parity1, parity0, in_data[156:0]};
     end
 
     assign entry[i] = {body_q[158:157], valid_q[i], body_q[156:0]};
@@ -139,8 +107,8 @@ module mfib_overflow (
     error_q <= {error_q[6:2], |bad};
   end
 
-  // Priorities are read from the entries a cycle after the match. No write lands in between, since a
-  // write lands at the end of the match stage of the slot after it, and that slot is idle.
+  // Priorities are read from the entries a cycle after the match. No write lands in between,
+  // because a write lands at the end of its own match stage.
   logic [7:0] level1_hit;
   logic [7:0][12:0] level1_prio;
   logic [7:0] level1_upper;

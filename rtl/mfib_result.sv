@@ -46,7 +46,7 @@ module mfib_result #(
   assign entry_id = (in_op == OP_LOOKUP) ? in_id[11:0] : in_address;
   assign word_address = {entry_id[11:4], entry_id[2:0]};
 
-  // writes in the cycle that enters reset are dropped
+  // no macro or overflow result is written at an edge in reset
   assign table_write = in_valid & (in_op == OP_RESULT_WRITE) & reset_n;
   assign overflow_write = in_valid & (in_op == OP_OVERFLOW_WRITE) & reset_n;
 
@@ -56,7 +56,7 @@ module mfib_result #(
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic enable;
 
-    assign enable = table_access & (entry_id[3] == 1'(p));
+    assign enable = table_access & (entry_id[3] == 1'(p)) & reset_n;
 
     mfib_result_ram u_half0 (
       .clk        (clk),
