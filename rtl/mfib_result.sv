@@ -108,7 +108,6 @@ module mfib_result #(
   logic error_q;
   logic from_table_q;
   logic from_overflow_q;
-  logic pair_q;
   logic [3:0] overflow_index_q;
 
   always_ff @(posedge clk) begin
@@ -128,7 +127,6 @@ module mfib_result #(
     error_q <= in_error;
     from_table_q <= table_access;
     from_overflow_q <= overflow_access;
-    pair_q <= entry_id[3];
     overflow_index_q <= entry_id[3:0];
   end
 
@@ -155,6 +153,12 @@ module mfib_result #(
   logic [159:0] data_q;
 
   if (PAIRS > 1) begin : g_select
+    logic pair_q;
+
+    always_ff @(posedge clk) begin
+      pair_q <= entry_id[3];
+    end
+
     assign selected_word = table_word[pair_q];
   end else begin : g_single
     assign selected_word = table_word[0];
