@@ -4,7 +4,7 @@ Crossbill-MFIB design review
 The architecture was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Findings DR1 to DR9 came
-from the first review and R10 to R12 from a second review of the corrected plan. Each fix
+from the first review and R10 to R12 from a second review of the corrected architecture. Each fix
 is part of *Crossbill-MFIB specification* or *Crossbill-MFIB interface*. A check marked
 planned does not exist yet.
 
@@ -110,7 +110,7 @@ planned does not exist yet.
    * - R12
      - Requests captured in the first edges after ``rst_n`` rose met control registers
        still held in reset by the synchronizer and the internal reset register, and were
-       lost without a response, though the plan said every request before the end of the
+       lost without a response, though the architecture said every request before the end of the
        sweep was answered with the not-ready error.
      - serious
      - The Reset section of the interface specification fixes a release window of three
