@@ -149,10 +149,10 @@ Code Error            Cause
 4    bad address      the slot field is not below ``ENTRIES_PER_BUCKET`` (entry and result requests)
 ==== ================ ===============================================================
 
-Where several causes hold, the lowest row of this order wins: not ready, then idle slot,
-then reserved opcode, then bad address. A request that gets an error response is not
-executed, so it changes no table. At the built size of 16 entries a bucket, code 4 cannot
-occur.
+Where several causes hold, the first in this order gives the code: not ready, idle slot,
+reserved opcode, bad address. A request that gets an error response, a write included, is
+not executed, so it changes no table. Code 4 applies to opcodes 1, 2, 7 and 8. At the built
+size of 16 entries a bucket it cannot occur.
 
 Tables
 ------
@@ -296,7 +296,15 @@ Entering reset:
 * a result write whose stage-11 edge is F1 + 2 or earlier has been done; a later one is
   lost. Result words and overflow results keep their contents over reset.
 
-In reset, the valid bits of all pivots and overflow entries are cleared.
+In reset, the valid bits of all pivots and overflow entries are cleared. The other bits of
+an overflow entry are kept, so an overflow entry read after reset returns the old word with
+valid 0, and its parity bit p1 no longer checks until the entry is written again. Such an
+entry never matches and never sets the parity-error flag, since it is not valid.
+
+A write is done when its table is written at edge F1 + 2 or earlier, and lost when that edge
+is later. The table edges are: overflow entry writes at stage 2, result and overflow
+result writes at stage 11. Entry and pivot writes in flight do not matter, because the
+bucket sweep and the pivot valid clear follow.
 
 Leaving reset:
 
@@ -306,13 +314,22 @@ Leaving reset:
 * requests from edge R1 + 83 on are executed. The first lookup finds no valid pivot and
   misses.
 
-The parser is expected to send nothing in the first 8 cycles after ``rst_n`` rises. Reset
-is needed to leave scan shift mode. ``test_mode`` holds the internal reset inactive.
+The parser is expected to send nothing in the first 8 cycles after ``rst_n`` rises.
+
+Result words, overflow results, overflow entries and the mask and value of pivots are
+undefined from power-up until written. Software writes a result word before the entry
+that points to it. The outputs are undefined until edge F1 + 3 of the first reset.
+
+``test_mode`` holds the internal reset inactive. To leave scan shift mode, ``scan_en`` and
+then ``test_mode`` are lowered, and ``rst_n`` is then held low for at least 8 cycles. Shift
+can write any table, the result macros included, so after shift every table is undefined
+until written.
 
 Scan
 ----
 
 In shift mode ``test_mode`` and ``scan_en`` are high and ``scan_clk`` clocks every
 register. Chains are balanced, at most 1,600 flops long, and their scan flops have an
-inverted output, so a chain may invert the data it shifts. Each partition has 8 chains on
+inverted output and each flop's output feeds the next one's scan input directly, so a chain
+of an odd number of flops shifts out the complement of what it was given. Each partition has 8 chains on
 top ports [8p + 7 : 8p], and the top's own 8 chains are on [39:32].
