@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] mfib_func.sdc]
+
+# Leave test_mode and scan_en free in synthesis and layout. The shift paths then run on clk through
+# the clock mux and get hold repair with the functional paths.
+unset_case_analysis [get_ports {test_mode scan_en}]
