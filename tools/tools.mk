@@ -1,0 +1,2 @@
+include tools/synth.mk
+-include tools/layout.mk
