@@ -128,11 +128,6 @@ module mfib_tb;
     end
   end
 
-  // raise the simulator's error limit, whose default of one ends a run at its first $error before the verdict
-`ifdef VERILATOR
-  initial $c("Verilated::errorLimit(1000000);");
-`endif
-
   initial begin
     clk = 1'b0;
     scan_clk = 1'b0;
