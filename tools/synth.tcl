@@ -28,6 +28,9 @@ if {$level eq "mfib"} {
 link_design
 
 # constraints
+# Build for the revision B period. Revision B is reached by ECO on the revision A layout, and
+# the estimate shows no area cost for the margin that this leaves in the frozen netlist.
+set clk_period 740.7
 read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc
 # Port budgets count from the mean clock arrival at the registers, so the estimate gets no tree
 # latency on top of them.
@@ -96,8 +99,8 @@ puts [format "worst slack by module at %.1f ps, ideal clocks, fan-out not yet bu
 report_module_slack
 report_checks -path_count 10
 
-# revision B clock
-set clk_period 740.7
+# revision A clock
+unset clk_period
 read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc
 set_clock_latency 0 [all_clocks]
 puts [format "worst slack by module at %.1f ps, ideal clocks, fan-out not yet buffered" [get_property [get_clocks clk] period]]
