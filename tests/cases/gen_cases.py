@@ -315,6 +315,33 @@ def run_config():
     s.read_result(0x92b)
     s.read_result(0x923)
     s.read_overflow(7)
+
+    # every pivot selects its own bucket, whose entry then wins and shows the bucket in its ID
+    def sweep_key(vrf, partition):
+        return make_key(vrf, partition, rng.getrandbits(32))
+
+    for partition in range(4):
+        for index in range(64):
+            value = index << 32 | rng.getrandbits(32)
+            s.write_pivot(partition, index, make_pivot(value, 0xff << 32))
+    for partition in range(4):
+        for bucket in range(64):
+            entry = make_entry(make_key(0, partition, 0), ones(32) << 32, 0x1fff)
+            s.write_entry(partition, bucket, (bucket + partition) & 0xf, entry)
+    for partition in range(4):
+        for index in rng.sample(range(64), 64):
+            s.lookup(sweep_key(index, partition), 0)
+    for partition in range(4):
+        for index in range(64):
+            s.read_pivot(partition, index)
+
+    # several matching pivots: the lowest index wins
+    for wide in (63, 47, 33, 17, 2):
+        for partition in range(4):
+            s.write_pivot(partition, wide, make_pivot(rng.getrandbits(40), 0))
+        for partition in range(4):
+            for vrf in rng.sample(range(64), 6) + [wide, 200]:
+                s.lookup(sweep_key(vrf, partition), 0)
     s.idle(20)
     return s
 
@@ -479,6 +506,14 @@ def run_hazards():
     for slot in range(16):
         s.read_entry(2, 7, slot)
 
+    # every bit of the kept entries, high and then low, in every partition
+    for partition in range(4):
+        for pattern in (ones(158), 0):
+            for slot in rng.sample(range(16), 16):
+                s.write_entry(partition, 50, slot, pattern)
+            for slot in range(16):
+                s.read_entry(partition, 50, slot)
+
     # two writes to one bucket two cycles apart
     first_key = key(0x300001)
     second_key = key(0x300002)
@@ -584,7 +619,7 @@ def run_parity():
     rng = s.random
     s.reset()
 
-    regions = [(1, 0xe3), (2, 0xe4), (6, 0xe5)]
+    regions = [(1, 0xe3), (2, 0xe4), (6, 0xe5), (5, 0xe6)]
     for partition, region in enumerate(regions):
         s.write_pivot(partition, 12, region_pivot(*region))
     results = {}
@@ -671,6 +706,32 @@ def run_parity():
     s.lookup(target, 0x000)
     s.lookup(target, 0xfff)
     s.lookup(key(regions[2], 0x000600), 0x000)
+
+    # each slot of each partition: invalid entries never flag, valid ones flag either half
+    for partition, region in enumerate(regions):
+        probe = key(region, 0x00ff00)
+        for slot in range(16):
+            s.write_entry(partition, 12, slot, make_entry(probe, ones(72), 0x1000 + slot, valid=0), 1 + slot % 3)
+        s.lookup(probe, 0)
+        for slot in rng.sample(range(16), 16):
+            for inversion in (1, 2):
+                s.write_entry(partition, 12, slot, make_entry(probe, ones(72), 0x1000 + slot), inversion)
+                s.lookup(probe, 0)
+            s.write_entry(partition, 12, slot, make_entry(probe, ones(72), 0x1000 + slot, valid=0), 3)
+        s.lookup(probe, 0)
+
+    # each overflow entry, either half
+    for index in range(16):
+        s.write_overflow(index, make_entry(0, 0, 0, valid=0))
+    for index in rng.sample(range(16), 16):
+        probe = make_key(9, index, 0xe7000000)
+        for inversion in (1, 2):
+            s.write_overflow(index, make_entry(probe, ones(72), 0x800 + index), inversion)
+            s.lookup(probe, 0)
+        s.write_overflow(index, make_entry(probe, ones(72), 0x800 + index))
+        s.lookup(probe, 0)
+        s.write_overflow(index, make_entry(probe, ones(72), 0x800 + index, valid=0), 3)
+    s.lookup(make_key(9, 0, 0xe7000000), 0)
     s.idle(20)
     return s
 
