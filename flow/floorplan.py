@@ -15,6 +15,7 @@ HEIGHT_GRID = 2.16
 CORE_MARGIN = 1.08
 HALO = 2.0
 MIN_ROW_LENGTH = 14.0
+ROW_MARGIN = 1.08
 ROUTED_UTILIZATION = 0.62
 ROUTING_GROWTH = 0.15
 HOLD_BUFFERS_PER_MACRO_INPUT = 5
@@ -24,9 +25,12 @@ MACRO_Y_GRID = 0.048
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 PARTITION_COLUMNS = 5
+CHANNEL_LAYERS = {"M3": 0.036, "M5": 0.048}
+TRACKS_PER_MACRO_PIN = 1.6
 PARTITION_ROWS = 2
 
 TOP_CHANNEL = 12.0
+TOP_ASPECT = 2.0
 TOP_UTILIZATION = 0.55
 SPINE_ROUTING_SHARE = 0.5
 SPINE_LAYERS = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
@@ -298,8 +302,14 @@ def partition(arguments, masters):
     # macro band: two rows stacked on the far edge, channels between facing pin edges
     band_height = PARTITION_ROWS * macro_height
     channel_rows_per_column = routed_channel / len(macros) * PARTITION_ROWS / (ROUTED_UTILIZATION * band_height)
-    single_rows = snap_up(max(MIN_ROW_LENGTH, channel_rows_per_column), SITE_WIDTH)
-    shared_rows = snap_up(max(MIN_ROW_LENGTH, 2 * channel_rows_per_column), SITE_WIDTH)
+    # each macro pin that faces a channel takes vertical tracks there to leave the macro's edge
+    macro_pins = len(masters[macro_master]["pins"])
+    vertical_tracks = sum(1.0 / pitch for pitch in CHANNEL_LAYERS.values())
+    pin_rows_per_column = macro_pins * TRACKS_PER_MACRO_PIN / vertical_tracks - 2 * HALO
+    # rows keep a margin over the least length, since endcaps and the site grid shorten them
+    single_rows = snap_up(max(MIN_ROW_LENGTH + ROW_MARGIN, channel_rows_per_column, pin_rows_per_column), SITE_WIDTH)
+    shared_rows = snap_up(max(MIN_ROW_LENGTH + ROW_MARGIN, 2 * channel_rows_per_column,
+                              2 * macro_pins * TRACKS_PER_MACRO_PIN / vertical_tracks - 2 * HALO), SITE_WIDTH)
 
     # columns west to east: channel, R0 | MY, channel, R0 | MY, channel, R0 at the east edge;
     # backs abut, so no gap is left too narrow for tapped rows
@@ -330,10 +340,13 @@ def partition(arguments, masters):
     slots = []
     order = [(0, 1), (0, 0), (1, 0), (1, 1), (2, 1), (2, 0), (3, 0), (3, 1), (4, 1), (4, 0)]
     band_y = snap_up(core[1], MACRO_Y_GRID)
+    # the northern row is mirrored about x, so that its data pins face the pin edge
     for column, row in order:
+        orient = columns[column]["orient"]
+        if row == PARTITION_ROWS - 1:
+            orient = {"R0": "MX", "MY": "R180"}[orient]
         slots.append({"x": round(core[0] + columns[column]["x"], 3), "y": round(band_y + row * macro_height, 3),
-                      "orient": columns[column]["orient"], "column": column, "row": row,
-                      "channel": columns[column]["channel"]})
+                      "orient": orient, "column": column, "row": row, "channel": columns[column]["channel"]})
     blockages = []
     channels = {"west": [core[0], core[0] + columns[0]["x"] - HALO]}
     for pair, first in (("middle", 1), ("east", 3)):
@@ -360,6 +373,8 @@ def partition(arguments, masters):
         ("routed channel area (um2)", "%.1f" % routed_channel),
         ("routed area near the pins (um2)", "%.1f" % routed_north),
         ("macro band height (um)", "%.3f" % band_height),
+        ("macro pins facing a channel, each", macro_pins),
+        ("channel rows for the cells, a macro column (um)", "%.3f" % channel_rows_per_column),
         ("single channel rows (um)", "%.3f" % single_rows),
         ("shared channel rows (um)", "%.3f" % shared_rows),
         ("region between macros and pins (um)", "%.3f" % (core[3] - band_y - band_height - HALO)),
@@ -455,11 +470,10 @@ def top(arguments, masters):
     spine_for_wires = east_west_wires / (SPINE_ROUTING_SHARE * tracks_per_um)
 
     # east region: result macros in facing pairs, channels between, response rows at the pins
-    ram_channel = MIN_ROW_LENGTH
-    response_rows = MIN_ROW_LENGTH
-    east_width = (HALO + ram_width + HALO + ram_channel + HALO + ram_width + 2 * HALO + ram_width + HALO
-                  + ram_channel + HALO + ram_width + HALO + response_rows)
-    west_width = MIN_ROW_LENGTH
+    ram_channel = MIN_ROW_LENGTH + ROW_MARGIN
+    response_rows = MIN_ROW_LENGTH + ROW_MARGIN
+    east_width = (HALO + 2 * (ram_width + HALO + ram_channel + HALO + ram_width) + HALO + response_rows)
+    west_width = MIN_ROW_LENGTH + ROW_MARGIN
     partitions_width = 2 * part_width + TOP_CHANNEL
     core_width_guess = west_width + partitions_width + east_width
 
@@ -468,7 +482,8 @@ def top(arguments, masters):
     remaining = routed / TOP_UTILIZATION - fixed_area
     if remaining > 0:
         spine_for_cells = remaining / core_width_guess
-    spine = snap_up(max(spine_for_wires, spine_for_cells), HEIGHT_GRID)
+    spine_for_aspect = (core_width_guess + 2 * CORE_MARGIN) / TOP_ASPECT - 2 * CORE_MARGIN - 2 * part_height
+    spine = snap_up(max(spine_for_wires, spine_for_cells, spine_for_aspect), HEIGHT_GRID)
     core_height = 2 * part_height + spine
     if core_height < ram_height + 2 * HALO:
         sys.exit("floorplan: result macros taller than the die")
@@ -491,23 +506,29 @@ def top(arguments, masters):
     north_y_spine = north_y
 
     # result macros centred on the spine, bank pairs facing across their channels
-    ram_y = round(snap_down((south_y_spine + north_y_spine) / 2 - ram_height / 2, ROW_HEIGHT), 3)
+    ram_y = round(snap_down((south_y_spine + north_y_spine) / 2 - ram_height / 2, MACRO_Y_GRID), 3)
     x = core[0] + west_width + partitions_width + HALO
     ram_slots = []
     for bank in range(2):
         ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "MY", "bank": bank})
         x += ram_width + HALO + ram_channel + HALO
         ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "R0", "bank": bank})
-        x += ram_width + 2 * HALO
+        x += ram_width
     column_gap = [round(west_x + part_width, 3), core[1], round(east_x, 3), core[3]]
     blockages = [[column_gap[0], core[1], column_gap[2], round(south_y_spine, 3)],
                  [column_gap[0], round(north_y_spine, 3), column_gap[2], core[3]]]
-    back_gap = [ram_slots[1]["x"] + ram_width, ram_y - HALO, ram_slots[2]["x"], ram_y + ram_height + HALO]
-    blockages.append([round(v, 3) for v in back_gap])
 
     free_area = ((core[2] - core[0]) * (core[3] - core[1]) - 4 * part_width * part_height
                  - 4 * (ram_width + 2 * HALO) * (ram_height + 2 * HALO))
-    pins = top_pins(ports, die_width, die_height)
+    # scan pins of a partition stand below its column, those of the top's chains spread along the edge
+    columns = {}
+    for master, name, pins_of in instances:
+        if master == part["design"]:
+            place = next(p for p, n in zip(partitions, sorted(blocks, key=block_order)) if n == name)
+            for net in pins_of.values():
+                if net.startswith("scan_"):
+                    columns[net] = (place["x"], place["x"] + part_width)
+    pins = top_pins(ports, die_width, die_height, columns, core)
     report("top %s" % arguments.top, [
         ("standard cells", len(own) - len(rams)),
         ("registers", registers),
@@ -517,6 +538,7 @@ def top(arguments, masters):
         ("east-west wires in the spine", east_west_wires),
         ("spine height for wires (um)", "%.3f" % spine_for_wires),
         ("spine height for cells (um)", "%.3f" % spine_for_cells),
+        ("spine height for a %.0f:1 die (um)" % TOP_ASPECT, "%.3f" % spine_for_aspect),
         ("spine height (um)", "%.3f" % spine),
         ("west strip width (um)", "%.3f" % west_width),
         ("channel between partition columns (um)", "%.3f" % TOP_CHANNEL),
@@ -570,22 +592,52 @@ def part_ports(part):
     return ports
 
 
-def top_pins(ports, width, height):
+# buses sit on the spine, ten tracks apart where the edge allows
+def centred(count, middle, low, high):
+    length = count * 10 * PIN_TRACK
+    return max(low, middle - length / 2), min(high, middle + length / 2), PIN_TRACK
+
+
+def top_pins(ports, width, height, columns, core):
     west = bits(ports, ("req_",))
     east = bits(ports, ("rsp_",))
-    south = ["scan_clk", "rst_n", "test_mode", "scan_en"] + bits(ports, ("scan_in",)) + bits(ports, ("scan_out",))
-    south = [name for name in south if name.split("[")[0] in ports]
     margin = 4 * CORE_MARGIN
-    west_pitch, west_pins = spread(west, margin, height - margin, PIN_TRACK)
-    east_pitch, east_pins = spread(east, margin, height - margin, PIN_TRACK)
-    clock = [["clk", round(snap_up(margin, PIN_TRACK), 3)]]
-    south_pitch, south_pins = spread(south, clock[0][1] + 20 * PIN_TRACK, width / 2, PIN_TRACK)
-    known = set(name for name, _ in west_pins + east_pins + clock + south_pins)
+    west_pitch, west_pins = spread(west, *centred(len(west), height / 2, margin, height - margin))
+    east_pitch, east_pins = spread(east, *centred(len(east), height / 2, margin, height - margin))
+    control = [name for name in ("scan_clk", "rst_n", "test_mode", "scan_en") if name in ports]
+    south = [["clk", round(snap_up(margin, PIN_TRACK), 3)]]
+    south += [[name, round(south[0][1] + (i + 1) * 20 * PIN_TRACK, 3)] for i, name in enumerate(control)]
+    scan = bits(ports, ("scan_in", "scan_out"))
+    groups = {}
+    for name in scan:
+        groups.setdefault(columns.get(name, None), []).append(name)
+    start = south[-1][1] + 20 * PIN_TRACK
+    wanted = []
+    for span, names in groups.items():
+        if span is None:
+            low, high = start, core[2] - margin
+            chains = sorted(set(int(re.search(r"\[(\d+)\]", n).group(1)) for n in names))
+            for i, chain in enumerate(chains):
+                centre = low + (i + 0.5) * (high - low) / len(chains)
+                wanted += [[centre - 10 * PIN_TRACK, "scan_in[%d]" % chain], [centre + 10 * PIN_TRACK, "scan_out[%d]" % chain]]
+        else:
+            _, placed = spread(sorted(names, key=natural_key), max(span[0], start), span[1], PIN_TRACK)
+            wanted += [[position, name] for name, position in placed]
+    position = start
+    for goal, name in sorted(wanted):
+        position = max(snap_up(goal, PIN_TRACK), position)
+        south.append([name, round(position, 3)])
+        position += 10 * PIN_TRACK
+    known = set(name for name, _ in west_pins + east_pins + south)
     missing = [name for name in bits(ports, ("",)) if name not in known]
     if missing:
         sys.exit("floorplan: ports without a place: %s" % " ".join(missing[:8]))
-    return {"west": west_pins, "east": east_pins, "south": clock + south_pins,
-            "west_pitch": west_pitch, "east_pitch": east_pitch, "south_pitch": south_pitch}
+    return {"west": west_pins, "east": east_pins, "south": south,
+            "west_pitch": west_pitch, "east_pitch": east_pitch}
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def tcl(value):

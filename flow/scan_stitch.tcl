@@ -174,10 +174,14 @@ if { [llength $flops] > $chain_count * $chain_limit } {
   utl::error FLW 907 "[llength $flops] scan flops exceed $chain_count chains of $chain_limit"
 }
 
-# chains from west to east on the planned ports
+# chains from west to east, each on the ports nearest to it
 set ::scan_edge [dict get $::floorplan scan_edge]
+set port_pairs [lsort -integer -index 0 [lmap ports [dict get $::floorplan scan_ports] {
+  list [lindex [center [$block findBTerm [lindex $ports 0]]] 0] $ports
+}]]
 set chain 0
-foreach group [strips $flops $chain_count] ports [dict get $::floorplan scan_ports] {
+foreach group [strips $flops $chain_count] entry $port_pairs {
+  set ports [lindex $entry 1]
   lassign $ports input output
   set order [lmap item [chain_order $group] { lindex $item 0 }]
   if { [first_stage [lindex $order end]] } {
@@ -200,7 +204,7 @@ remove_unused_ties $block
 
 # scan enable tree, clustered by place, in place of the repeaters that the placer gave it
 proc repeater { inst } {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 proc repeater_tree { net inverted } {

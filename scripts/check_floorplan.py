@@ -6,7 +6,8 @@ import re
 import sys
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-REPEATERS = ("BUF", "INV")
+REPEATERS = ("BUF", "INV", "HB")
+ROW_HEIGHT = 0.27
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -250,10 +251,12 @@ def check_macros(check, plan, design, sizes):
         pins_west = component["orient"] in ("N", "FS")
         edge_x = box[0] if pins_west else box[2]
         probe = [edge_x - 3.0, box[1] + 1.0, edge_x, box[3] - 1.0] if pins_west else [edge_x, box[1] + 1.0, edge_x + 3.0, box[3] - 1.0]
-        blocked = [other for other, c in design["components"].items()
-                   if other != name and sizes[c["master"]][1] > 2.0 and overlaps(box_of(c, sizes), probe)]
-        inside = plan["core"][0] <= probe[0] and probe[2] <= plan["core"][2]
-        check.expect(inside and not blocked, "%s faces %s" % (name, blocked[0] if blocked else "the core edge"))
+        halo = plan["halo"]
+        probe = [probe[0] - halo, probe[1], probe[2] - halo, probe[3]] if pins_west else \
+            [probe[0] + halo, probe[1], probe[2] + halo, probe[3]]
+        rows = [row for row in design["rows"] if probe[1] <= row[1] <= probe[3] and row[0] < probe[2] and row[2] > probe[0]]
+        check.expect(len(rows) * ROW_HEIGHT >= 0.5 * (probe[3] - probe[1]),
+                     "the pin edge of %s faces no rows" % name)
 
     for place in plan.get("partitions", []):
         component = design["components"].get(place["name"])

@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+
+proc center { object } {
+  set box [$object getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# leaf nets of the register tree: driven by a clock buffer, loading register clock pins; the leaves
+# that feed clock gates run early by the gated branch's delay, so they are left out
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(BUF|CLK)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set net [$output getNet]
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend leaves [concat [list $net] [center $inst]]
+      break
+    }
+  }
+}
+
+# a memory keeps its free-running clock: only leaves that reach its root through buffers alone qualify
+proc buffered_from { net root } {
+  while { $net != $root } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# each memory clock pin joins the nearest leaf
+foreach entry $::memory_clocks {
+  lassign $entry iterm root
+  lassign [center $iterm] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    if { ![buffered_from $net $root] } {
+      continue
+    }
+    set distance [expr { abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    $iterm connect $root
+    puts "memory [[$iterm getInst] getName] stays on [$root getName]"
+  } else {
+    $iterm connect $best
+    puts "memory [[$iterm getInst] getName] joins [$best getName], [expr { $best_distance / 1000.0 }] um away"
+  }
+}
+
+# port budgets count from the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

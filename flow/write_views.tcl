@@ -1,0 +1,27 @@
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+
+# the port drivers stay out of the view, since the top times its own drivers
+set ::timing_views 1
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if { [[ord::get_db_block] designIsRouted] } {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+if { $::env(CLOCK_TREE) } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+if { [info exists ::env(LIBERTY)] } {
+  write_timing_model -library_name [file rootname [file tail $::env(LIBERTY)]] -cell_name mfib_part $::env(LIBERTY)
+}
+if { [info exists ::env(LEF)] } {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
