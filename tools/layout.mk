@@ -1,0 +1,136 @@
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+LAYOUT_THREADS ?= 4
+LAYOUT_PYTHON ?= python3
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+PART_NETLIST ?= $(or $(SYNTH_PART),build/mfib_part/synth.v)
+PART_SDC ?= constraints/mfib_part_flow.sdc
+TOP_NETLIST ?= $(or $(SYNTH_TOP),build/mfib/synth.v)
+TOP_SDC ?= constraints/mfib_flow.sdc
+
+PLACED_PERIODS = 769.2 740.7
+CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+FAST_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))
+
+# stages of the flow, each restarted from its own saved database
+FLOOR_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STEPS = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+ROUTE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+
+# level, netlist, sdc, memory macro, floorplan arguments
+define layout_level
+$(1)_BUILD = build/$(1)
+$(1)_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+$(1)_ORFS = env -u MAKEFLAGS -u MAKELEVEL $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1)/orfs \
+  OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(LAYOUT_THREADS) SDC_FILE=$$(abspath $(3))
+$(1)_MEMORY_LEF = $$(ASAP7)/lef/$(4).lef
+
+build/$(1)/floorplan.mk: $(2) flow/floorplan.py $(5)
+	mkdir -p build/$(1)
+	$$(LAYOUT_PYTHON) flow/floorplan.py $(6) $(2) build/$(1) --top $(1) $(7) \
+	  --lef '$$(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef $$($(1)_MEMORY_LEF) > build/$(1)/floorplan.log \
+	  || { cat build/$(1)/floorplan.log; exit 1; }
+	cat build/$(1)/floorplan.log
+
+$$($(1)_RESULTS)/1_synth.odb: $(2) $(3)
+	mkdir -p $$($(1)_RESULTS)
+	cp $(2) $$($(1)_RESULTS)/1_2_yosys.v
+	echo "source $$(abspath $(3))" > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+
+$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb build/$(1)/floorplan.mk flow/$(1)/config.mk flow/pins.tcl flow/scan_swap.tcl
+	$$($(1)_ORFS) do-2_1_floorplan
+$$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb flow/macro_place.tcl flow/blockages.tcl
+	$$($(1)_ORFS) do-2_2_floorplan_macro
+$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+	$$($(1)_ORFS) do-2_3_floorplan_tapcell
+$$($(1)_RESULTS)/2_4_floorplan_pdn.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl
+	$$($(1)_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb: $$($(1)_RESULTS)/2_4_floorplan_pdn.odb
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb flow/scan_stitch.tcl
+	$$($(1)_ORFS) do-3_3_place_gp
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) do-3_4_place_resized
+$$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb flow/place_repair.tcl
+	$$($(1)_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_5_place_dp.odb flow/cts_prepare.tcl flow/cts_finish.tcl
+	$$($(1)_ORFS) do-4_1_cts do-4_cts
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_1_cts.odb
+	$$($(1)_ORFS) do-5_1_grt
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_2_route.odb
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$($(1)_ORFS) do-finish
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_ORFS) do-gds
+
+build/$(1)/final.odb: $$($(1)_RESULTS)/6_final.odb
+	cp $$< $$@
+build/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb flow/write_def.tcl
+	DATABASE=$$< DEF=$$@ $$(LAYPNR) -exit -threads $$(LAYOUT_THREADS) flow/write_def.tcl > build/$(1)/final_def.log 2>&1
+build/$(1)/final.gds: $$($(1)_RESULTS)/6_final.gds
+	cp $$< $$@
+
+build/$(1)/placed.def: $$($(1)_RESULTS)/3_5_place_dp.odb flow/write_def.tcl
+	DATABASE=$$< DEF=$$@ $$(LAYPNR) -exit -threads $$(LAYOUT_THREADS) flow/write_def.tcl > build/$(1)/placed_def.log 2>&1
+
+build/$(1)/placed_timing.txt: $$($(1)_RESULTS)/3_5_place_dp.odb flow/placed_timing.tcl
+	rm -f $$@
+	for period in $$(PLACED_PERIODS); do \
+	  DATABASE=$$< FLOW_SDC=$$(abspath $(3)) PERIOD=$$$$period SLOW_LIBS="$$(SLOW_LIBS) $$(ASAP7)/lib/NLDM/$(4).lib" \
+	    PLATFORM_DIR=$$(ASAP7) $$(LAYPNR) -exit -threads $$(LAYOUT_THREADS) flow/placed_timing.tcl \
+	    > build/$(1)/placed_timing_$$$$period.log 2>&1 || exit 1; \
+	  grep '^period' build/$(1)/placed_timing_$$$$period.log >> $$@; \
+	done
+	cat $$@
+
+build/$(1)/placed.png: build/$(1)/placed.def flow/placed_image.tcl
+	DEF=$$< IMAGE=$$@ TECH_LEF=$$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$$(CELL_LEFS) $$($(1)_MEMORY_LEF) $(8)" QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -exit -no_init -threads $$(LAYOUT_THREADS) flow/placed_image.tcl > build/$(1)/placed_image.log 2>&1
+
+build/$(1)/floorplan_check.txt: build/$(1)/placed.def scripts/check_floorplan.py
+	$$(LAYOUT_PYTHON) scripts/check_floorplan.py build/$(1)/floorplan.json build/$(1)/placed.def flow/$(1)/config.mk \
+	  --lef $$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $$($(1)_MEMORY_LEF) $(9) > $$@ || { cat $$@; rm -f $$@; exit 1; }
+	cat $$@
+endef
+
+$(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,))
+$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef,top,--partition build/mfib_part/floorplan.json,build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef))
+
+# partition views for the top, one session a corner, from constraints without port drivers
+PART_VIEW_STAGE ?= 6_final
+PART_VIEW_TREE = $(if $(filter 2_% 3_%,$(PART_VIEW_STAGE)),0,1)
+PART_VIEWS = build/mfib_part/views/mfib_part.lef build/mfib_part/views/mfib_part_slow.lib build/mfib_part/views/mfib_part_fast.lib
+
+build/mfib_part/views/mfib_part.lef: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
+	mkdir -p $(@D)
+	DATABASE=$< LEF=$@ LIBS="$(SLOW_LIBS) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
+	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/lef.log 2>&1
+build/mfib_part/views/mfib_part_slow.lib: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
+	mkdir -p $(@D)
+	DATABASE=$< LIBERTY=$@ LIBS="$(SLOW_LIBS) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
+	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/slow.log 2>&1
+build/mfib_part/views/mfib_part_fast.lib: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
+	mkdir -p $(@D)
+	DATABASE=$< LIBERTY=$@ LIBS="$(FAST_LIBS) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
+	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/fast.log 2>&1
+
+$(mfib_RESULTS)/1_synth.odb: $(PART_VIEWS)
+
+.PHONY: layout-part layout-top layout-part-placed layout-top-placed part-views check-floorplan
+layout-part-placed: build/mfib_part/placed.def build/mfib_part/placed_timing.txt build/mfib_part/placed.png
+layout-top-placed: build/mfib/placed.def build/mfib/placed_timing.txt build/mfib/placed.png
+layout-part: layout-part-placed build/mfib_part/final.def build/mfib_part/final.gds
+layout-top: layout-top-placed build/mfib/final.def build/mfib/final.gds
+part-views: $(PART_VIEWS)
+check-floorplan: build/mfib_part/floorplan_check.txt build/mfib/floorplan_check.txt
