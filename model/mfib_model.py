@@ -199,6 +199,7 @@ class MfibModel:
         self.state = "unknown"
         self.reset_low = False
         self.release_edge = None
+        self.reset_edge = None
         self.last_write_edge = None
         self.scheduled = {}
         self.result_log = []
@@ -237,9 +238,12 @@ class MfibModel:
         if not inputs.rst_n:
             if not self.reset_low:
                 self.reset_low = True
+                self.reset_edge = edge
                 self._enter_reset(edge)
             if inputs.req_valid:
                 self.stats["discarded"] += 1
+                if edge < self.reset_edge + RESET_HOLD:
+                    self._unknown_request(inputs.req_data, result_words=False)
             return
 
         if self.reset_low:
@@ -249,7 +253,7 @@ class MfibModel:
 
         if not inputs.req_valid:
             return
-        if self.state in ("unknown", "scrambled", "reset"):
+        if self.state in ("unknown", "scrambled"):
             self._unknown_request(inputs.req_data)
             return
         if self.state == "release":
@@ -288,6 +292,7 @@ class MfibModel:
             if table == "result" and edge + RESULT_STAGE >= held:
                 self.results[index] = old
             elif table == "overflow" and edge + RESULT_STAGE + 1 >= held:
+                # no stage is given for an overflow result write, so one this close is unknown
                 self.overflow_results[index] = (0, 0)
         self.result_log.clear()
 
@@ -298,11 +303,11 @@ class MfibModel:
             self.buckets[partition] = [[(0, ones(ENTRY_BITS))] * SLOTS for _ in range(BUCKETS)]
         self.overflow = [(0, 1 << ENTRY_VALID)] * OVERFLOW_ENTRIES
 
-    def _unknown_request(self, request):
-        # before the first reset nothing is judged, but a write leaves its word unknown
+    def _unknown_request(self, request, result_words=True):
+        # a result write that may or may not be done leaves its word unknown
         opcode = field(request, 191, 188)
         address = field(request, 171, 160)
-        if opcode == OP_RESULT_WRITE:
+        if opcode == OP_RESULT_WRITE and result_words:
             self.results[address] = (0, 0)
         elif opcode == OP_OVERFLOW_RESULT_WRITE:
             self.overflow_results[address & 0xf] = (0, 0)

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from mfib_model import (  # noqa: E402
     FULL_CARE, Inputs, MfibModel, RELEASE_NOT_READY, field, make_entry, make_key, make_pivot,
-    make_request, make_result, ones,
+    make_request, make_result, ones, pivot_key,
     OP_LOOKUP, OP_ENTRY_WRITE, OP_ENTRY_READ, OP_PIVOT_WRITE, OP_PIVOT_READ, OP_OVERFLOW_WRITE,
     OP_OVERFLOW_READ, OP_RESULT_WRITE, OP_RESULT_READ, OP_OVERFLOW_RESULT_WRITE,
     OP_OVERFLOW_RESULT_READ, WRITE_OPS,
@@ -342,6 +342,17 @@ def run_config():
         for partition in range(4):
             for vrf in rng.sample(range(64), 6) + [wide, 200]:
                 s.lookup(sweep_key(vrf, partition), 0)
+
+    # each bit of the pivot key {VRF, group[31:16], source[31:16]}, with pivot 2 now matching all
+    for partition in range(4):
+        key = make_key(rng.randrange(64, 256), rng.getrandbits(16) << 16 | partition, rng.getrandbits(32))
+        s.write_pivot(partition, 0, make_pivot(pivot_key(key), ones(40)))
+        for bucket in (0, 2):
+            entry = make_entry(make_key(0, partition, 0), ones(16) << 32, 0x1fff)
+            s.write_entry(partition, bucket, (bucket + partition) & 0xf, entry)
+        s.lookup(key, 0)
+        for bit in list(range(16, 32)) + list(range(48, 72)) + rng.sample(range(16), 4):
+            s.lookup(key ^ 1 << bit, 0)
     s.idle(20)
     return s
 
