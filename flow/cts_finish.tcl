@@ -40,7 +40,10 @@ proc buffered_from { net root } {
   return 1
 }
 
-# each memory clock pin joins the nearest leaf
+# each memory clock pin gets a strong leaf buffer of its own beside it; its pin is a load of some 25 fF,
+# so the buffer hangs two levels above the nearest register leaf to arrive with the registers
+set ::memory_clock_buffer BUFx12_ASAP7_75t_L
+set index 0
 foreach entry $::memory_clocks {
   lassign $entry iterm root
   lassign [center $iterm] pin_x pin_y
@@ -60,10 +63,27 @@ foreach entry $::memory_clocks {
   if { $best == "" } {
     $iterm connect $root
     puts "memory [[$iterm getInst] getName] stays on [$root getName]"
-  } else {
-    $iterm connect $best
-    puts "memory [[$iterm getInst] getName] joins [$best getName], [expr { $best_distance / 1000.0 }] um away"
+    continue
   }
+  set feed $best
+  foreach level {1 2} {
+    set driver [$feed getFirstOutput]
+    if { $feed == $root || $driver == "NULL" } {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_clock_buffer] "memory_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "memory_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set side [expr { $pin_x < [lindex [center [$iterm getInst]] 0] ? -3000 : 3000 }]
+  $buffer setLocation [expr { $pin_x + $side }] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "memory [[$iterm getInst] getName] clocked from [$feed getName], beside [$best getName] [expr { $best_distance / 1000.0 }] um away"
+  incr index
 }
 
 # port budgets count from the built tree, so the constraints are read again before repair

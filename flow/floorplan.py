@@ -16,17 +16,19 @@ CORE_MARGIN = 1.08
 HALO = 2.0
 MIN_ROW_LENGTH = 14.0
 ROW_MARGIN = 1.08
+PORT_ROWS = 20
 ROUTED_UTILIZATION = 0.62
 ROUTING_GROWTH = 0.15
 HOLD_BUFFERS_PER_MACRO_INPUT = 5
 HOLD_BUFFER_CELL = "BUFx2_ASAP7_75t_L"
 PIN_TRACK = 0.048
 MACRO_Y_GRID = 0.048
+MACRO_ROW_GAP = 0.48
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 PARTITION_COLUMNS = 5
 CHANNEL_LAYERS = {"M3": 0.036, "M5": 0.048}
-TRACKS_PER_MACRO_PIN = 1.6
+TRACKS_PER_MACRO_PIN = 2.0
 PARTITION_ROWS = 2
 
 TOP_CHANNEL = 12.0
@@ -300,7 +302,8 @@ def partition(arguments, masters):
     routed_north = grown(cell_area - channel_area)
 
     # macro band: two rows stacked on the far edge, channels between facing pin edges
-    band_height = PARTITION_ROWS * macro_height
+    # stacked rows keep a sliver apart, since the memories' M4 supply bars at their edges would break spacing
+    band_height = PARTITION_ROWS * macro_height + (PARTITION_ROWS - 1) * MACRO_ROW_GAP
     channel_rows_per_column = routed_channel / len(macros) * PARTITION_ROWS / (ROUTED_UTILIZATION * band_height)
     # each macro pin that faces a channel takes vertical tracks there to leave the macro's edge
     macro_pins = len(masters[macro_master]["pins"])
@@ -326,7 +329,7 @@ def partition(arguments, masters):
     blocks = [(0, 2), (2, 4), (4, 5)]
     keepout_estimate = sum((macro_width * (last - first) + 2 * HALO) * (band_height + HALO) for first, last in blocks)
     core_height = ((routed_channel + routed_north) / ROUTED_UTILIZATION + keepout_estimate) / core_width
-    core_height = snap_up(max(core_height, band_height + HALO + MIN_ROW_LENGTH), ROW_HEIGHT)
+    core_height = snap_up(max(core_height, band_height + HALO + PORT_ROWS * ROW_HEIGHT), ROW_HEIGHT)
 
     die_width = snap_up(core_width + 2 * CORE_MARGIN, WIDTH_GRID)
     die_height = snap_nearest(core_height + 2 * CORE_MARGIN, HEIGHT_GRID)
@@ -345,7 +348,8 @@ def partition(arguments, masters):
         orient = columns[column]["orient"]
         if row == PARTITION_ROWS - 1:
             orient = {"R0": "MX", "MY": "R180"}[orient]
-        slots.append({"x": round(core[0] + columns[column]["x"], 3), "y": round(band_y + row * macro_height, 3),
+        slots.append({"x": round(core[0] + columns[column]["x"], 3),
+                      "y": round(band_y + row * (macro_height + MACRO_ROW_GAP), 3),
                       "orient": orient, "column": column, "row": row, "channel": columns[column]["channel"]})
     blockages = []
     channels = {"west": [core[0], core[0] + columns[0]["x"] - HALO]}
@@ -496,18 +500,18 @@ def top(arguments, masters):
     south_y = core[1]
     spine_low = south_y + part_height
     north_y = spine_low + spine
-    west_x = core[0] + west_width
-    east_x = west_x + part_width + TOP_CHANNEL
+    west_x = snap_up(core[0] + west_width, WIDTH_GRID)
+    east_x = snap_down(west_x + part_width + TOP_CHANNEL, WIDTH_GRID)
     partitions = []
     for index, (x, y, orient) in enumerate([(west_x, north_y, "MX"), (east_x, north_y, "MX"),
                                             (west_x, south_y, "R0"), (east_x, south_y, "R0")]):
-        partitions.append({"x": round(snap_down(x, WIDTH_GRID), 3), "y": round(y, 3), "orient": orient})
+        partitions.append({"x": round(x, 3), "y": round(y, 3), "orient": orient})
     south_y_spine = south_y + part_height
     north_y_spine = north_y
 
     # result macros centred on the spine, bank pairs facing across their channels
     ram_y = round(snap_down((south_y_spine + north_y_spine) / 2 - ram_height / 2, MACRO_Y_GRID), 3)
-    x = core[0] + west_width + partitions_width + HALO
+    x = east_x + part_width + HALO
     ram_slots = []
     for bank in range(2):
         ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "MY", "bank": bank})
@@ -541,7 +545,7 @@ def top(arguments, masters):
         ("spine height for a %.0f:1 die (um)" % TOP_ASPECT, "%.3f" % spine_for_aspect),
         ("spine height (um)", "%.3f" % spine),
         ("west strip width (um)", "%.3f" % west_width),
-        ("channel between partition columns (um)", "%.3f" % TOP_CHANNEL),
+        ("channel between partition columns (um)", "%.3f" % (east_x - west_x - part_width)),
         ("east region width (um)", "%.3f" % east_width),
         ("die width x height (um)", "%.3f x %.3f" % (die_width, die_height)),
         ("aspect ratio", "%.2f" % (die_width / die_height)),
@@ -558,6 +562,7 @@ def top(arguments, masters):
         "core": [round(v, 3) for v in core],
         "halo": HALO,
         "min_row_length": MIN_ROW_LENGTH,
+        "utilization": TOP_UTILIZATION,
         "partition_design": part["design"],
         "partition_size": [part_width, part_height],
         "partitions": [dict(slot, name=name) for slot, name in zip(partitions, names)],

@@ -45,7 +45,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# routing moved hold by up to 17 ps against the estimates of the repair after global routing
+export HOLD_SLACK_MARGIN = 30
 
 # routing
 export MIN_ROUTING_LAYER = M2
