@@ -59,7 +59,7 @@ $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 $$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb flow/place_repair.tcl
 	$$($(1)_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_5_place_dp.odb flow/cts_prepare.tcl flow/cts_finish.tcl
+$$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_5_place_dp.odb flow/cts_prepare.tcl flow/cts_finish.tcl flow/$(1)/config.mk
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_1_cts.odb
 	$$($(1)_ORFS) do-5_1_grt
@@ -69,7 +69,7 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_2_route.odb
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$($(1)_ORFS) do-finish
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(12)
 	$$($(1)_ORFS) do-gds
 
 build/$(1)/final.odb: $$($(1)_RESULTS)/6_final.odb
@@ -92,6 +92,20 @@ build/$(1)/placed_timing.txt: $$($(1)_RESULTS)/3_5_place_dp.odb flow/placed_timi
 	done
 	cat $$@
 
+build/$(1)/final_timing.txt: $$($(1)_RESULTS)/6_final.odb flow/routed_timing.tcl
+	rm -f $$@
+	for corner in slow fast; do \
+	  for period in $$(PLACED_PERIODS); do \
+	    libs="$$(SLOW_LIBS) $$(ASAP7)/lib/NLDM/$(4).lib $(10)"; \
+	    if [ $$$$corner = fast ]; then libs="$$(FAST_LIBS) $$(ASAP7)/lib/NLDM/$(4).lib $(11)"; fi; \
+	    DATABASE=$$< FLOW_SDC=$$(abspath $(3)) PERIOD=$$$$period CORNER_NAME=$$$$corner LIBS="$$$$libs" \
+	      PLATFORM_DIR=$$(ASAP7) $$(LAYPNR) -exit -threads $$(LAYOUT_THREADS) flow/routed_timing.tcl \
+	      > build/$(1)/final_timing_$$$${corner}_$$$$period.log 2>&1 || exit 1; \
+	    grep ' corner, period' build/$(1)/final_timing_$$$${corner}_$$$$period.log >> $$@; \
+	  done; \
+	done
+	cat $$@
+
 build/$(1)/placed.png: build/$(1)/placed.def flow/placed_image.tcl
 	DEF=$$< IMAGE=$$@ TECH_LEF=$$(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	  CELL_LEFS="$$(CELL_LEFS) $$($(1)_MEMORY_LEF) $(8)" QT_QPA_PLATFORM=offscreen \
@@ -104,8 +118,8 @@ build/$(1)/floorplan_check.txt: build/$(1)/placed.def scripts/check_floorplan.py
 	cat $$@
 endef
 
-$(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,))
-$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef,top,--partition build/mfib_part/floorplan.json,build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef))
+$(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,,,))
+$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef,top,--partition build/mfib_part/floorplan.json,build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef,build/mfib_part/views/mfib_part_slow.lib,build/mfib_part/views/mfib_part_fast.lib,build/mfib_part/final.gds))
 
 # partition views for the top, one session a corner, from constraints without port drivers
 PART_VIEW_STAGE ?= 6_final
@@ -130,7 +144,7 @@ $(mfib_RESULTS)/1_synth.odb: $(PART_VIEWS)
 .PHONY: layout-part layout-top layout-part-placed layout-top-placed part-views check-floorplan
 layout-part-placed: build/mfib_part/placed.def build/mfib_part/placed_timing.txt build/mfib_part/placed.png
 layout-top-placed: build/mfib/placed.def build/mfib/placed_timing.txt build/mfib/placed.png
-layout-part: layout-part-placed build/mfib_part/final.def build/mfib_part/final.gds
-layout-top: layout-top-placed build/mfib/final.def build/mfib/final.gds
+layout-part: layout-part-placed build/mfib_part/final.def build/mfib_part/final.gds build/mfib_part/final_timing.txt
+layout-top: layout-top-placed build/mfib/final.def build/mfib/final.gds build/mfib/final_timing.txt
 part-views: $(PART_VIEWS)
 check-floorplan: build/mfib_part/floorplan_check.txt build/mfib/floorplan_check.txt
