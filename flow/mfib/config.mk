@@ -18,9 +18,9 @@ export MEMORY_LEF = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export ADDITIONAL_LEFS = $(MEMORY_LEF) $(PARTITION_VIEWS)/mfib_part.lef
 export ADDITIONAL_GDS = $(REPOSITORY)/build/mfib_part/final.gds
-export ADDITIONAL_LIBS = $(MEMORY_LIB) $(PARTITION_VIEWS)/mfib_part_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(PARTITION_VIEWS)/mfib_part_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(PARTITION_VIEWS)/mfib_part_fast.lib
+export ADDITIONAL_LIBS = $(MEMORY_LIB) $(PARTITION_VIEWS)/mfib_part_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(PARTITION_VIEWS)/mfib_part_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(PARTITION_VIEWS)/mfib_part_FF.lib
 
 # floorplan
 -include $(LEVEL_BUILD)/floorplan.mk
