@@ -13,6 +13,7 @@ PLACED_PERIODS = 769.2 740.7
 CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SLOW_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 FAST_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))
+TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 
 # stages of the flow, each restarted from its own saved database
 FLOOR_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -119,25 +120,24 @@ build/$(1)/floorplan_check.txt: build/$(1)/placed.def scripts/check_floorplan.py
 endef
 
 $(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,,,))
-$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef,top,--partition build/mfib_part/floorplan.json,build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef,build/mfib_part/views/mfib_part_slow.lib,build/mfib_part/views/mfib_part_fast.lib,build/mfib_part/final.gds))
+$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef,top,--partition build/mfib_part/floorplan.json,build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef,build/mfib_part/views/mfib_part_SS.lib,build/mfib_part/views/mfib_part_FF.lib,build/mfib_part/final.gds))
 
 # partition views for the top, one session a corner, from constraints without port drivers
 PART_VIEW_STAGE ?= 6_final
 PART_VIEW_TREE = $(if $(filter 2_% 3_%,$(PART_VIEW_STAGE)),0,1)
-PART_VIEWS = build/mfib_part/views/mfib_part.lef build/mfib_part/views/mfib_part_slow.lib build/mfib_part/views/mfib_part_fast.lib
+PART_VIEWS = build/mfib_part/views/mfib_part.lef $(foreach corner,SS TT FF,build/mfib_part/views/mfib_part_$(corner).lib)
+CORNER_LIBS_SS = $(SLOW_LIBS)
+CORNER_LIBS_TT = $(TYPICAL_LIBS)
+CORNER_LIBS_FF = $(FAST_LIBS)
 
 build/mfib_part/views/mfib_part.lef: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
 	mkdir -p $(@D)
 	DATABASE=$< LEF=$@ LIBS="$(SLOW_LIBS) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
 	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/lef.log 2>&1
-build/mfib_part/views/mfib_part_slow.lib: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
+build/mfib_part/views/mfib_part_%.lib: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
 	mkdir -p $(@D)
-	DATABASE=$< LIBERTY=$@ LIBS="$(SLOW_LIBS) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
-	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/slow.log 2>&1
-build/mfib_part/views/mfib_part_fast.lib: $(mfib_part_RESULTS)/$(PART_VIEW_STAGE).odb flow/write_views.tcl
-	mkdir -p $(@D)
-	DATABASE=$< LIBERTY=$@ LIBS="$(FAST_LIBS) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
-	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/fast.log 2>&1
+	DATABASE=$< LIBERTY=$@ LIBS="$(CORNER_LIBS_$*) $(ASAP7)/lib/NLDM/fakeram7_64x256.lib" FLOW_SDC=$(abspath $(PART_SDC)) CLOCK_TREE=$(PART_VIEW_TREE) \
+	  PLATFORM_DIR=$(ASAP7) $(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/write_views.tcl > build/mfib_part/views/$*.log 2>&1
 
 $(mfib_RESULTS)/1_synth.odb: $(PART_VIEWS)
 
