@@ -152,7 +152,9 @@ proc drive_port { block name source } {
     }
     $driver disconnect
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_cell] "${name}_scan_buffer"]
+  # bus brackets in an instance name break the parasitics' name matching
+  set buffer_name "[string map {[ _ ] {}} $name]_scan_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_cell] $buffer_name]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   lassign [center [[$source getFirstOutput] getInst]] x y
