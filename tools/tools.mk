@@ -1,2 +1,4 @@
 include tools/synth.mk
 -include tools/layout.mk
+include tools/gate.mk
+include tools/eqcheck.mk
