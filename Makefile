@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF := signoff run -j 4
 
 .PHONY: all synth-part synth-top layout-part layout-top floorplan-check bench bench-top bench-part mutants mutants-top mutants-part \
-  early early-part early-top ci ci-steps signoff
+  early early-part early-top ci signoff
 
 all: synth-part synth-top layout-part layout-top
 
@@ -55,12 +55,53 @@ early-top: $(EARLY_TOP)
 	$(SIGNOFF) signoff/mfib.toml --early $(EARLY_TOP) --out build/signoff/mfib.early
 
 # continuous integration
-# Steps that do not depend on a failed one still run, so a layout that stops early leaves the
-# rest of the report, and the run fails at the end.
-ci:
-	$(MAKE) -k ci-steps
+# Every step runs in a make of its own, two at a time, with its log and result in build/ci. A step
+# whose prerequisite step failed is not run and counts as failed, and no step runs past the budget.
+CI_STEPS = mutants-top synth-part layout-part synth-top layout-top flow-gate-part equiv-part early-part \
+  flow-gate-top equiv-top early-top floorplan-check bench-top bench-part mutants-part
+CI_BUDGET = 7200
+ci_after_layout-part = synth-part
+ci_after_layout-top = synth-top layout-part
+ci_after_flow-gate-part = layout-part
+ci_after_equiv-part = layout-part
+ci_after_early-part = layout-part
+ci_after_flow-gate-top = layout-top
+ci_after_equiv-top = layout-top
+ci_after_early-top = layout-top
+ci_after_floorplan-check = layout-part layout-top
 
-ci-steps: bench synth-part synth-top layout-part layout-top early floorplan-check
+ci:
+	rm -rf build/ci
+	mkdir -p build/ci
+	echo $$(( $$(date +%s) + $(CI_BUDGET) )) > build/ci/deadline
+	$(MAKE) --no-print-directory -j 2 $(CI_STEPS:%=build/ci/%.result)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat build/ci/$$step.result)" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(foreach step,$(CI_STEPS),$(eval build/ci/$(step).result: $(ci_after_$(step):%=build/ci/%.result)))
+
+build/ci/%.result:
+	@start=$$(date +%s); result=; \
+	for step in $(ci_after_$*); do \
+	  if [ "$$(cat build/ci/$$step.result)" != pass ]; then result="not run, $$step failed"; fi; \
+	done; \
+	left=$$(( $$(cat build/ci/deadline) - start )); \
+	if [ -z "$$result" ] && [ $$left -le 0 ]; then result="not run, out of time"; fi; \
+	if [ -z "$$result" ]; then \
+	  timeout $$left $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then result=pass; elif [ $$status -eq 124 ]; then result="out of time"; else result="exit $$status"; fi; \
+	fi; \
+	echo "$$result" > $@; \
+	if [ "$$result" = pass ]; then \
+	  printf '%-5s %-16s %5d s\n' PASS $* $$(( $$(date +%s) - start )); \
+	else \
+	  printf '%-5s %-16s %5d s  %s, see build/ci/$*.log\n' FAIL $* $$(( $$(date +%s) - start )) "$$result"; \
+	  if [ -f build/ci/$*.log ]; then { grep -E '^(FAIL|ERROR)' build/ci/$*.log | head -n 20; tail -n 5 build/ci/$*.log; } | cut -c 1-160 | sed 's/^/      /'; fi; \
+	fi
 
 # full sign-off, with every level rebuilt
 signoff:
