@@ -4,4 +4,8 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -width 1600 $::env(IMAGE)
+set width 1600
+if { [info exists ::env(WIDTH)] } {
+  set width $::env(WIDTH)
+}
+save_image -width $width $::env(IMAGE)
