@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 set ::clk_period $::env(PERIOD)
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set_propagated_clock [all_clocks]
 
 puts [format "%s corner, period %.1f ps: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
