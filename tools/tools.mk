@@ -1,4 +1,5 @@
 include tools/synth.mk
 -include tools/layout.mk
 include tools/gate.mk
+include tools/clock.mk
 include tools/eqcheck.mk
