@@ -117,6 +117,12 @@ build/$(1)/floorplan_check.txt: build/$(1)/placed.def scripts/check_floorplan.py
 	  --lef $$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --lef $$($(1)_MEMORY_LEF) $(9) > $$@ || { cat $$@; rm -f $$@; exit 1; }
 	cat $$@
+
+build/$(1)/floorplan_routed_check.txt: build/$(1)/final.def scripts/check_floorplan.py
+	$$(LAYOUT_PYTHON) scripts/check_floorplan.py build/$(1)/floorplan.json build/$(1)/final.def flow/$(1)/config.mk --stage routed \
+	  --lef $$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $$($(1)_MEMORY_LEF) $(9) > $$@ || { cat $$@; rm -f $$@; exit 1; }
+	cat $$@
 endef
 
 $(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,,,))
@@ -147,4 +153,4 @@ layout-top-placed: build/mfib/placed.def build/mfib/placed_timing.txt build/mfib
 layout-part: layout-part-placed build/mfib_part/final.def build/mfib_part/final.gds build/mfib_part/final_timing.txt
 layout-top: layout-top-placed build/mfib/final.def build/mfib/final.gds build/mfib/final_timing.txt
 part-views: $(PART_VIEWS)
-check-floorplan: build/mfib_part/floorplan_check.txt build/mfib/floorplan_check.txt
+check-floorplan: build/mfib_part/floorplan_check.txt build/mfib/floorplan_check.txt build/mfib_part/floorplan_routed_check.txt
