@@ -3,3 +3,12 @@ source [file join [file dirname [info script]] mfib_func.sdc]
 # Leave test_mode and scan_en free in synthesis and layout. The shift paths then run on clk through
 # the clock mux and get hold repair with the functional paths.
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Give the test inputs the request bus's budget, so that their paths are timed and buffered in
+# layout like any other input.
+set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+
+# The reset pin also gets a delay here, so that the synchronizer's first stage counts as a timed
+# endpoint in layout; its bound stays the functional constraints' set_max_delay.
+set_input_delay {*}$outside -max 0 [get_ports rst_n]

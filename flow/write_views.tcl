@@ -24,4 +24,13 @@ if { [info exists ::env(LIBERTY)] } {
 }
 if { [info exists ::env(LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
+
+  # the top mirrors its northern partitions about the x axis, which the abstract must allow
+  set file [open $::env(LEF)]
+  set text [read $file]
+  close $file
+  set text [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+  set file [open $::env(LEF) w]
+  puts -nonewline $file $text
+  close $file
 }
