@@ -92,6 +92,118 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# register and macro clock pins below a clock net, through buffers and clock gates
+proc clock_sinks { net } {
+  set pins {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] } {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# A partition's own latency is taken as its slow view's latest clock tree path at 20 ps of slew.
+# The earliest path leads to the bucket macros' own branch; the registers lie near the latest
+# (mean 249 ps, against 194 to 275 ps, in the routed partition).
+proc view_latency { design } {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if { ![string match "${design}_*.lib" [file tail $file]] } {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if { ![regexp "timing_type : max_clock_tree_path;\[^v\]*values\\(\"(\[^\"\]*)\"" $text -> values] } {
+      error "no latest clock tree path in $file"
+    }
+    return [lindex [split $values ,] 3]
+  }
+  error "no slow view of $design among SLOW_LIB_FILES"
+}
+
+# Every tap of the top is brought up to the mean arrival at the top's own registers at SS: a
+# group by the mean arrival at its registers, a partition by its clock pin plus its own
+# latency. Pads stand ahead of the tap, where a whole group or partition shares them. A later
+# tap stays as the builder made it, since the latest would otherwise set the insertion delay
+# of all.
+if { [dict get $::floorplan level] == "top" } {
+  set partition_latency [view_latency [dict get $::floorplan partition_design]]
+  set taps {}
+  foreach tap $::clock_taps {
+    lassign $tap name kind target
+    if { $kind == "partition" } {
+      lappend taps [list [$::block findInst $name] [get_pins "[$target getName]/clk"] $partition_latency]
+    } else {
+      lappend taps [list [$::block findInst $name] [clock_sinks $target] 0.0]
+    }
+  }
+
+  set pad_delay 30.0
+  set pads 0
+  for { set round 1 } { $round <= 8 } { incr round } {
+    estimate_parasitics -placement
+    set arrivals [lmap tap $taps { expr { [mean_arrival [lindex $tap 1]] + [lindex $tap 2] } }]
+    set sum 0.0
+    set registers 0
+    foreach tap $taps arrival $arrivals {
+      if { [lindex $tap 2] == 0.0 } {
+        set sum [expr { $sum + $arrival * [llength [lindex $tap 1]] }]
+        incr registers [llength [lindex $tap 1]]
+      }
+    }
+    set target [expr { $sum / $registers }]
+    set added 0
+    foreach tap $taps arrival $arrivals {
+      set inst [lindex $tap 0]
+      set count [expr { max(0, int(($target - $arrival) / $pad_delay)) }]
+      puts [format "clock balance, round %d: %-20s %6.1f ps against %6.1f ps, %d pads" $round [$inst getName] $arrival $target $count]
+      set input [$inst findITerm A]
+      lassign [$inst getLocation] x y
+      for { set i 0 } { $i < $count } { incr i } {
+        set net [$input getNet]
+        $inst setDoNotTouch 0
+        $input disconnect
+        set pad "clock_pad_[incr pads]"
+        $input connect [clock_buffer $pad BUFx4_ASAP7_75t_L [expr { $x / double($::dbu) }] [expr { $y / double($::dbu) }] $net]
+        $inst setDoNotTouch 1
+        incr added
+      }
+    }
+    if { $added == 0 } {
+      break
+    }
+    if { $round == 1 } {
+      estimate_parasitics -placement
+      set pad_delay [expr { [get_property [get_pins $pad/Y] arrival_max_rise] - [get_property [get_pins $pad/A] arrival_max_rise] }]
+      puts [format "clock balance: %.1f ps a pad" $pad_delay]
+    }
+  }
+  puts "clock balance: $pads pads"
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

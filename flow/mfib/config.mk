@@ -47,7 +47,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Just under zero the repair stops padding the ends that already meet hold; at 10 ps it padded
+# some 17,000 of them.
+export HOLD_SLACK_MARGIN = -1
 
 # routing
 export MIN_ROUTING_LAYER = M2
