@@ -3,7 +3,7 @@ proc fail { message } {
   exit 1
 }
 
-foreach name {CORNER LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN MACROS INSERTION_LIMIT SKEW_LIMIT} {
+foreach name {CORNER LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN MACROS DRIVER INSERTION_LIMIT SKEW_LIMIT} {
   if { ![info exists ::env($name)] || [string trim $::env($name)] == "" } {
     fail "$name is not given"
   }
@@ -31,6 +31,7 @@ if { [llength $partitions] == 0 } {
 
 # functional clock through the mux, without derates, so the figures are nominal
 create_clock -name clk -period 769.23 [get_ports clk]
+set_driving_cell -lib_cell $::env(DRIVER) -pin Y [get_ports clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_en]
@@ -81,9 +82,9 @@ foreach pin $sinks {
     }
   }
   if { ![dict exists $levels $level] } {
-    dict set levels $level [list $arrival $name $arrival $name 0]
+    dict set levels $level [list $arrival $name $arrival $name 0 0.0]
   }
-  lassign [dict get $levels $level] low low_name high high_name count
+  lassign [dict get $levels $level] low low_name high high_name count sum
   if { $arrival < $low } {
     set low $arrival
     set low_name $name
@@ -92,7 +93,7 @@ foreach pin $sinks {
     set high $arrival
     set high_name $name
   }
-  dict set levels $level [list $low $low_name $high $high_name [incr count]]
+  dict set levels $level [list $low $low_name $high $high_name [incr count] [expr { $sum + $arrival }]]
 }
 if { $unclocked > 0 } {
   fail "$unclocked clock pins see no clock"
@@ -102,10 +103,10 @@ if { $unclocked > 0 } {
 set corner $::env(CORNER)
 set low 1e9
 set high -1e9
-puts [format "%-8s %-12s %8s %8s %8s %8s" corner level sinks earliest latest skew]
+puts [format "%-8s %-12s %8s %8s %8s %8s %8s" corner level sinks earliest mean latest skew]
 dict for { level figures } $levels {
-  lassign $figures level_low level_low_name level_high level_high_name count
-  puts [format "%-8s %-12s %8d %8.1f %8.1f %8.1f" $corner $level $count $level_low $level_high [expr { $level_high - $level_low }]]
+  lassign $figures level_low level_low_name level_high level_high_name count sum
+  puts [format "%-8s %-12s %8d %8.1f %8.1f %8.1f %8.1f" $corner $level $count $level_low [expr { $sum / $count }] $level_high [expr { $level_high - $level_low }]]
   if { $level_low < $low } {
     set low $level_low
     set low_name $level_low_name
