@@ -3,6 +3,7 @@ CLOCK_INSERTION_LIMIT ?= 640
 CLOCK_SKEW_LIMIT ?= 120
 CLOCK_CORNERS = SS FF
 CLOCK_MACROS = fakeram7_*
+CLOCK_DRIVER = BUFx4_ASAP7_75t_L
 
 .PHONY: clock-report
 clock-report: scripts/clock_tree_report.tcl
@@ -14,7 +15,7 @@ clock-report: scripts/clock_tree_report.tcl
 	  CORNER=$$corner LIBS="$$libs $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
 	    TOP_NETLIST=$(mfib_RESULTS)/6_final.v TOP_SPEF=$(mfib_RESULTS)/6_final.spef \
 	    PART_NETLIST=$(mfib_part_RESULTS)/6_final.v PART_SPEF=$(mfib_part_RESULTS)/6_final.spef \
-	    PART_DESIGN=mfib_part MACROS='$(CLOCK_MACROS)' \
+	    PART_DESIGN=mfib_part MACROS='$(CLOCK_MACROS)' DRIVER=$(CLOCK_DRIVER) \
 	    INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	    $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_tree_report.tcl > build/clock/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(corner|$$corner|PASS|FAIL)" build/clock/$$corner.log || tail -n 5 build/clock/$$corner.log; \
