@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] mfib_part_func.sdc]
 # functional paths.
 unset_case_analysis [get_ports scan_en]
 
-# Give scan_en the command bus's budget, so that its paths to the flops' scan enables are timed
-# and buffered in layout like any other input.
-set_input_delay {*}$outside -max [expr {$top_share * $period}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# Time scan_en from the start of the cycle. It is static around every shift and capture, and the
+# shift constraints hold it to its real budget at 10 ns; here it only needs its endpoints
+# constrained, without squeezing its fan-out tree into the functional port budget.
+set_input_delay {*}$outside 0 [get_ports scan_en]
