@@ -4,11 +4,6 @@ source [file join [file dirname [info script]] mfib_func.sdc]
 # the clock mux and get hold repair with the functional paths.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Time the test inputs from the start of the cycle. They are static around every shift and
-# capture, and the shift constraints hold them to their real budget at 10 ns; here they only
-# need their endpoints constrained.
-set_input_delay {*}$outside 0 [get_ports {test_mode scan_en}]
-
 # The reset pin also gets a delay here, so that the synchronizer's first stage counts as a timed
 # endpoint in layout; its bound stays the functional constraints' set_max_delay.
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
