@@ -96,7 +96,7 @@ set trunk_end_x [tcl::mathfunc::max {*}$tap_xs {*}$pin_xs]
 set rise [expr { $::centre_y - $core_y0 }]
 set length [expr { $rise + $trunk_end_x - $west_x }]
 
-# BUFx16f at 80 um gives about 0.35 ps/um at SS on the two top layers
+# BUFx16f every 80 um gives about 0.35 ps/um at SS on M6
 set trunk_pitch 80.0
 set stages [expr { int(ceil($length / $trunk_pitch)) }]
 set ::clock_trunk {}
@@ -151,8 +151,10 @@ dict for { group sinks } $groups {
   puts [format "clock group %s: %d sinks, tap at %.1f %.1f" $group [llength $sinks] $x $y]
 }
 
-# trunk nets: double width and spacing, on the two top layers
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk nets get double spacing on the two top layers. Their width stays the layers' own: the
+# width tables of M6 and M7 go from 0.032 to 0.16 um, and the router writes a double width as
+# taper, without the spacing either.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net [concat [list $root] [lmap stage $::clock_trunk { lindex $stage 0 }]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers M6-M7 [get_nets [$net getName]]
