@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[190]", "rsp_data[191]"]
+reason = "the response kind is a four-bit field whose kinds 1 to 3 leave its upper two bits zero"
