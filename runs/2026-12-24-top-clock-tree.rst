@@ -22,8 +22,11 @@ it back (+3 ps gave 17,167 buffers).
 
 The tree is now built in three parts. The mux stands at the spine's southwest corner in SLVT,
 since its two clk arcs differ by 43 ps at SS and port paths pay that in full. A trunk of
-BUFx16f every 80 um, with double width and spacing on M6 and M7, runs north through the west
-strip and east along the spine's centre line to the east region (776 um, 0.34 ps/um at SS).
+BUFx16f every 80 um, on M6 and M7 with double spacing, runs north through the west strip and
+east along the spine's centre line to the east region (776 um, 0.34 ps/um at SS). M6 and M7
+have no double width (their width tables go from 0.032 to 0.16 um): a rule of double width was
+written by the router as taper, without its spacing, and one of 0.16 um made the trunk faster
+than the estimates that the balance goes by, which left the western partitions 43 ps early.
 Each partition clock pin has a buffer beside it, and the west strip, the spine and the east
 region each have a tap below which the builder grows the tree. After the tree, each partition
 (clock pin plus the latest clock tree path of its view) and each group is padded up to the
@@ -32,34 +35,30 @@ to the bucket macros' own branch, and the routed partition's registers have a me
 
 The flat figures come from ``make clock-report``, which links both final netlists, reads each
 level's parasitics (the partitions' by instance) and measures every register and macro clock
-pin, nominal, from the clock port. The first row was measured before the port's driver was
-counted, which adds about 20 ps of insertion at SS.
+pin, nominal, from the clock port. The first column was measured before the port's driver was
+counted, which adds about 20 ps of insertion at SS. Its timing is the old layout's, read with
+wires and with the corrected views.
 
-================================ ============== ============== ===============
-Figure                           builder alone  trunk, taps    trunk, taps,
-                                 (old views)    (same netlist) new constraints
-================================ ============== ============== ===============
-hold buffers, tree / global rte  7,258 / 10,072 4,214 / 3,095  4,898 / 3,408
-partition clock pins, SS         343 to 397 ps  307 to 314 ps  290 to 315 ps
-flat insertion, SS / FF          675 / 421 ps   589 / 385 ps   590 / 384 ps
-flat skew, SS / FF               152 / 91 ps    88 / 76 ps     75 / 68 ps
-top registers' skew, SS          54 ps          50 ps          47 ps
-setup WNS, SS / FF               -161 / +41 ps  -17 / +130 ps  see below
-hold WNS, SS / FF                -18 / -26 ps   -6.1 / -4.2 ps see below
-================================ ============== ============== ===============
+================================ ================== ==================
+Figure                           builder alone      trunk and taps
+================================ ================== ==================
+hold buffers, tree / global rte  7,258 / 10,072     4,439 / 3,261
+partition clock pins, SS         343 to 397 ps      308 to 316 ps
+flat insertion, SS / FF          675 / 421 ps       591 / 386 ps
+flat skew, SS / FF               152 / 91 ps        89 / 77 ps
+top registers' skew, SS / FF     54 / 32 ps         50 / 28 ps
+setup WNS, SS / FF               -160.7 / +40.6 ps  -25.7 / +125.8 ps
+hold WNS, SS / FF                -18.0 / -25.6 ps   -2.9 / -2.3 ps
+================================ ================== ==================
 
-The old layout's timing in the first column is read with wires and with the corrected views.
-In the second column setup misses only at the partitions' scan outputs (``scan_out[0]``
--17.4 ps), and hold misses by a few ps on three ends at SS (a request input and two overflow
-scan inputs) and on twelve overflow and result scan inputs at FF. These follow the difference
-between the global route's estimate and extraction, since the flow has no hold repair after
-routing.
+Setup now misses only at the partitions' scan outputs on their way to the top's ports
+(``scan_out[0]`` -25.7 ps at SS, five ports in all). Hold misses by 2.9 ps at SS on a request
+input (``u_request.request_q[174]``) and by 2.3 ps at FF on one overflow scan input. Both
+follow the difference between the global route's estimate and extraction, since the flow has
+no hold repair after routing and a positive margin brings the padding back. The partition's
+own skew (81 ps at SS) is over its 50 ps share, and sets most of the flat skew.
 
-The third column is the layout of the same scripts after the layout constraints started to
-time ``test_mode`` and ``scan_en`` as inputs at 45% of the period. Its clock figures held,
-but its timing is set by those inputs: ``test_mode`` reaches the clock mux's clock-gating
-check at 19 ps of clock latency (setup -584.8 ps at SS, hold -76.6 ps at FF), and ``scan_en``
-reaches every scan enable (-309.9 ps at SS into ``u_part1/scan_en``). With both left out, SS
-setup misses by -276.2 ps at ``scan_out[8]`` and hold passes at both corners (+10.1 and
-+2.2 ps). That layout's final report was cut short, so its figures were taken by hand with
-``flow/routed_timing.tcl``.
+A layout of the same scripts with ``test_mode`` and ``scan_en`` timed as inputs at 45% of the
+period (since taken back) kept its clock figures (590 ps, 75 ps), but ``test_mode`` then meets
+the clock mux's clock-gating check at 19 ps of clock latency (setup -584.8 ps at SS) and
+``scan_en`` every scan enable (-309.9 ps).
