@@ -37,7 +37,9 @@ The flat figures come from ``make clock-report``, which links both final netlist
 level's parasitics (the partitions' by instance) and measures every register and macro clock
 pin, nominal, from the clock port. The first column was measured before the port's driver was
 counted, which adds about 20 ps of insertion at SS. Its timing is the old layout's, read with
-wires and with the corrected views.
+wires and with the corrected views. The report was seen to fail with the insertion limit
+lowered to 560 ps (``FAIL clock tree: SS corner, insertion 590.7 ps over 560 ps``) and with
+the partition's results missing (``FAIL clock tree: cannot read ...``).
 
 ================================ ================== ==================
 Figure                           builder alone      trunk and taps
