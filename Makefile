@@ -6,7 +6,7 @@ include tools/tools.mk
 SIGNOFF := signoff run -j 4
 
 .PHONY: all synth-part synth-top layout-part layout-top floorplan-check bench bench-top bench-part mutants mutants-top mutants-part \
-  early early-part early-top ci signoff
+  early early-part early-top ci signoff own-checks xcheck xcheck-netlist scan-shift vt-share
 
 all: synth-part synth-top layout-part layout-top
 
@@ -58,7 +58,8 @@ early-top: $(EARLY_TOP)
 # Every step runs in a make of its own, two at a time, with its log and result in build/ci. A step
 # whose prerequisite step failed is not run and counts as failed, and no step runs past the budget.
 CI_STEPS = mutants-top synth-part layout-part synth-top layout-top flow-gate-part equiv-part early-part \
-  flow-gate-top equiv-top early-top floorplan-check bench-top bench-part mutants-part
+  flow-gate-top equiv-top early-top floorplan-check bench-top bench-part mutants-part xcheck scan-shift \
+  clock-report vt-share
 CI_BUDGET = 7200
 ci_after_layout-part = synth-part
 ci_after_layout-top = synth-top layout-part
@@ -69,6 +70,9 @@ ci_after_flow-gate-top = layout-top
 ci_after_equiv-top = layout-top
 ci_after_early-top = layout-top
 ci_after_floorplan-check = layout-part layout-top
+ci_after_scan-shift = layout-part layout-top floorplan-check
+ci_after_clock-report = layout-part layout-top
+ci_after_vt-share = layout-part layout-top
 
 ci:
 	rm -rf build/ci
@@ -103,8 +107,25 @@ build/ci/%.result:
 	  if [ -f build/ci/$*.log ]; then { grep -E '^(FAIL|ERROR)' build/ci/$*.log | head -n 20; tail -n 5 build/ci/$*.log; } | cut -c 1-160 | sed 's/^/      /'; fi; \
 	fi
 
-# full sign-off, with every level rebuilt
+# the project's own checks
+own-checks: xcheck xcheck-netlist scan-shift clock-report vt-share floorplan-check
+
+xcheck:
+	python3 scripts/xcheck.py
+
+xcheck-netlist: layout-part layout-top
+	python3 scripts/xcheck.py --netlist
+
+scan-shift: floorplan-check
+	python3 scripts/scan_shift.py
+
+vt-share: layout-part layout-top
+	python3 scripts/vt_share.py build/mfib_part/final.def
+	python3 scripts/vt_share.py build/mfib/final.def
+
+# full sign-off, with every level rebuilt; the partition first, since the top's run needs its pass
 signoff:
 	$(MAKE) -B all
-	$(SIGNOFF) signoff/mfib_part.toml
-	$(SIGNOFF) signoff/mfib.toml
+	$(SIGNOFF) signoff/mfib_part.toml --out build/signoff/mfib_part
+	$(SIGNOFF) signoff/mfib.toml --out build/signoff/mfib
+	$(MAKE) own-checks

@@ -181,22 +181,28 @@ it, and leaving shift mode needs a reset (see Test).
 Floorplan
 ---------
 
-The die is about 640 x 330 um (1.94:1), long east-west, with the data flowing west to
-east. The four partitions stand 2 x 2 about an east-west spine. The northern two are
-mirrored about the x axis, so that every partition's pin edge faces the spine.
+The die is 715.8 x 358.6 um (2.0:1), long east-west, with the data flowing west to east.
+The four partitions stand 2 x 2 about an east-west spine. The northern two are mirrored
+about the x axis, so that every partition's pin edge faces the spine. Every dimension is
+derived by ``flow/floorplan.py`` from the synthesized netlist and printed with the layout.
 
-=================== =========================== =========================================================
-Region              Size (first guess)          Contents
-=================== =========================== =========================================================
-west strip          the remaining width, about  request register and decoder, and the clock mux at
-                    28 um                       the southwest corner
-spine               about 40 um high            ``cmd_`` distribution, overflow table in its eastern
-                                                half, delay line, OR of the read buses, clock trunk
-                                                branch point
-partition columns   2 x 240 um, 12 um apart     four partitions, each about 240 x 140 um
-east region         about 120 um                merge, the four result macros, RPF check and response
-                                                register
-=================== =========================== =========================================================
+=================== ======================= =========================================================
+Region              Size                    Contents
+=================== ======================= =========================================================
+west strip          the width west of the   request register and decoder, the clock mux at the
+                    partitions              southwest corner of the spine
+spine               139.6 um high           ``cmd_`` distribution, overflow table in its eastern
+                                            half, delay line, OR of the read buses, clock trunk
+partition columns   2 x 273.9 um, 11.7 um   four partitions of 273.9 x 108.0 um
+                    apart
+east region         the width east of the   merge, the four result macros, RPF check and response
+                    partitions              register
+=================== ======================= =========================================================
+
+The partitions came out flat and wide (see Partition layout), so a die of 2:1 leaves the
+spine 139.6 um high, where its wires need about 35 um. The outline requirement of about 2:1
+was kept; a 40 um spine would give about 2.8:1. The spine's spare rows hold the top's
+repeaters and hold buffers.
 
 The channel between the two partition columns is at most 12 um wide and holds no standard
 cell. Rows that short get no well taps, so the repeaters that the top needs stand in the
@@ -204,30 +210,29 @@ spine and in the west strip and east region. The spine's rows run the full lengt
 spine and take taps as usual.
 
 In the east region the four result macros stand upright (166.6 um high) in one row,
-because two upright macros stacked (333.2 um) are taller than the die. Each pair faces its
-pin edges across a shared channel that holds its address and data registers. With 14 um
-channels and 2 um halos the row is about 117 um wide. The merge, the RPF check and the
-response register take the rest of the east region, north and south of the macro row and
-next to the east edge.
+because two upright macros stacked (333.2 um) nearly fill the die's height. The merge, the
+RPF check and the response register take the rest of the east region, north and south of the
+macro row and next to the east edge.
 
 Partition layout
 ~~~~~~~~~~~~~~~~
 
-In its own frame a partition has its pin edge on the north side, facing the spine. The
-pivots and the priority encoder are placed next to the pin edge. The ten bucket macros
-stand in two rows of five along the far (south) edge. Their pin edges (west, M4) are
-paired across shared channels that hold the bucket data register and the compare rows. In
-each row two pairs face each other's pins and the fifth macro faces a channel of its own.
-Macros keep a 2 um halo, and a channel that holds cells is at least 14 um wide, since
-shorter rows beside a macro get no taps. At 240 x 140 um a row of five is 216.3 um wide
-and the two rows are 101.6 um high with halos, which leaves about 38 um beside the pin edge
-for the pivots.
+In its own frame a partition has its pin edge on the north side, facing the spine. The ten
+bucket macros stand in two rows of five along the far (south) edge, the rows 0.48 um apart,
+since abutting them broke M4 spacing. The northern row is mirrored about the x axis. Along a
+row, macros stand back to back in pairs, so that their pin edges (M4) face shared channels
+that hold the bucket data register, the write-back merge and the compare rows: a channel of
+17.4 um at the west end for the first column, and two shared channels of 38.9 um. A
+channel's width follows from the pins that face it, at two vertical tracks a pin; at 1.6
+tracks a pin the router left 1,206 violations. The pivots and the priority encoder are placed
+in the region next to the pin edge. Macros keep a 2 um halo, and every channel that holds
+cells is at least 14 um wide, since shorter rows beside a macro get no taps.
 
 Utilization counts standard cells (no fill, decap or tap) over the core less the macros
-and their halos. The partition's outline is sized so that this is 62% in the routed
-layout. It differs from the sign-off placement figure, which counts taps and macros too.
-The top's outline follows from the partitions, the spine, the west strip and the east
-region.
+and their halos (11,821 um\ :sup:`2`). The outline was sized for 62% in the routed layout;
+the routed layout reached 64.9%, because hold buffers grew the cell area more than the
+estimate allowed. It differs from the sign-off placement figure, which counts taps and
+macros too.
 
 Pins
 ~~~~
@@ -254,8 +259,7 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Partitions route signals and supplies on M1 to M6, and the top on M1 to M7. Top signal
-wires run east-west in the spine on M2, M4 and M6 and cross the partitions only on M7. The
-spine's 40 um give about 1,450 tracks on M4 and M6 for about 510 wires.
+wires run east-west in the spine and cross the partitions only on M7.
 
 Clocking
 --------
@@ -430,11 +434,11 @@ left for cells, or 9,100 um\ :sup:`2` of cells at 62%.
 =========================================== ======================================================
 Figure                                      Value
 =========================================== ======================================================
-partition, synthesized cells                This figure comes from the first synthesis.
-top's own logic, synthesized cells          This figure comes from the first synthesis.
-``ENTRIES_PER_BUCKET``                      This choice comes from the first synthesis.
-partition outline                           The final outline comes from the first synthesis.
-die                                         Follows from the partition outline.
+partition, synthesized cells                28,311 (9,366 flip-flops, 85 clock gates)
+top's own logic, synthesized cells          17,812 (7,042 flip-flops, 50 clock gates)
+``ENTRIES_PER_BUCKET``                      16, the top of its range
+partition outline                           273.9 x 108.0 um (29,580 um\ :sup:`2`)
+die                                         715.8 x 358.6 um (2.0:1)
 =========================================== ======================================================
 
 Revisions
