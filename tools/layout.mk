@@ -18,7 +18,7 @@ TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_
 # stages of the flow, each restarted from its own saved database
 FLOOR_STEPS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
-ROUTE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+ROUTE_STEPS = 4_1_cts 5_1_grt 5_2_route 5_2_route_repair 5_3_fillcell
 
 # level, netlist, sdc, memory macro, floorplan arguments
 define layout_level
@@ -64,8 +64,12 @@ $$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_5_place_dp.odb flow/cts_prepare
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_1_cts.odb
 	$$($(1)_ORFS) do-5_1_grt
-$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+# the router's database is kept apart, so that the timing repair after it can run again alone
+$$($(1)_RESULTS)/5_2_route_unrepaired.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$($(1)_ORFS) do-5_2_route
+	mv $$($(1)_RESULTS)/5_2_route.odb $$@
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_2_route_unrepaired.odb tools/route_repair.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/tools/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_2_route.odb
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
