@@ -4,7 +4,10 @@ Partition sign-off, revision A
 The partition ``mfib_part`` was laid out to GDS by the flow of commit 0cb2452 and judged by
 the whole sign-off run (``signoff run signoff/mfib_part.toml``, 4 jobs). The verdict was
 SIGNOFF PASS, with 27 checks passed and frozen, antenna, rebuilt, levels, goals and faults
-not applicable. The run took 21 minutes.
+not applicable. The run took 21 minutes. The layout was rebuilt at commit 14141f8 after
+changes to the clock tree hooks and the layout constraints that the top needed; it came out
+the same, and a second whole run (``build/signoff/mfib_part``) gave SIGNOFF PASS with the
+same figures and the record check passing against ``runs/signoff.csv``.
 
 The first whole run, on the layout of commit 49204d8, failed on parasitics, power and IR
 drop::
