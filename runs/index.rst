@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at SS for setup and the worse
+of SS and FF for hold, at 769.2 ps, in ps. "flow" figures come from the layout flow's own
+timing with extracted wires, "sign-off" figures from the sign-off command. Area is the
+standard-cell area without fill, taps and macros.
+
+=========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
+Date        Commit    Level      Stage reached    WNS        TNS      Hold     Overflow DRC   Area um2  Record
+=========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
+2026-12-23  cf017bf   both       synthesis        +1 (est.)  0        n/a      n/a      n/a   n/a       2026-12-23-first-synthesis.rst
+2026-12-23  9cd8e20   mfib_part  placement        +21.9      0        n/a      n/a      n/a   n/a       2026-12-24-partition-signoff.rst
+2026-12-23  9cd8e20   mfib       placement        -15.2      -18.1    n/a      n/a      n/a   n/a       2026-12-24-top-clock-tree.rst
+2026-12-23  49204d8   mfib_part  sign-off, FAIL   +3.8       0        +18.1    2,883    0     7,674     2026-12-24-partition-signoff.rst
+2026-12-23  49204d8   mfib       routed           +65.1      0        -19.5    n/r       0     n/a       2026-12-24-top-clock-tree.rst
+2026-12-24  0cb2452   mfib_part  sign-off, PASS   +3.8       0        +18.1    2,883    0     7,674     2026-12-24-partition-signoff.rst
+2026-12-24  14141f8   mfib_part  sign-off, PASS   +3.8       0        +18.1    2,883    0     7,674     2026-12-24-partition-signoff.rst
+2026-12-24  b7b0e8f   mfib       routed, trunk    -25.7      -79.1    -2.9     n/r       0     n/a       2026-12-24-top-clock-tree.rst
+2026-12-24  387fb00   mfib       routed, repair   -16.8      -31.8    +2.4     4        0     n/a       2026-12-24-top-clock-tree.rst
+=========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
+
+Overflow is the global router's final count of tracks over capacity, read from the last
+global route log of each level; "n/r" marks a run whose log was not kept. The partition was
+detailed-routed with its 2,883 left, and the router finished with no violation.
+
+The top's first routed row (49204d8) was read without extracted wires and with partition
+views that missed their clock tree wires; read again with both, its setup was -160.7 ps and
+its hold -25.6 ps (see the clock tree record).
+
+Pictures: ``mfib_part_placed.png``, ``mfib_part_routed.png`` and ``mfib_placed.png`` were drawn
+from the layouts' DEF files by ``flow/placed_image.tcl`` (800 pixels wide for the partition).
+``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
