@@ -102,22 +102,22 @@ Bits         Field
 
 Bits that an opcode does not name are ignored.
 
-====== ===================== ================================== ==========
-Opcode Request               Address                            Response
-====== ===================== ================================== ==========
-0      lookup                none                               lookup
-1      entry write           {partition[1:0], bucket[5:0], slot[3:0]} none
-2      entry read            {partition[1:0], bucket[5:0], slot[3:0]} read
+====== ===================== ========================================== ========
+Opcode Request               Address                                    Response
+====== ===================== ========================================== ========
+0      lookup                none                                       lookup
+1      entry write           {partition[1:0], bucket[5:0], slot[3:0]}   none
+2      entry read            {partition[1:0], bucket[5:0], slot[3:0]}   read
 3      pivot write           {partition[1:0], ignored[3:0], pivot[5:0]} none
 4      pivot read            {partition[1:0], ignored[3:0], pivot[5:0]} read
-5      overflow entry write  {ignored[7:0], index[3:0]}         none
-6      overflow entry read   {ignored[7:0], index[3:0]}         read
-7      result write          entry ID[11:0]                     none
-8      result read           entry ID[11:0]                     read
-9      overflow result write {ignored[7:0], index[3:0]}         none
-10     overflow result read  {ignored[7:0], index[3:0]}         read
-11-15  reserved              none                               error 1
-====== ===================== ================================== ==========
+5      overflow entry write  {ignored[7:0], index[3:0]}                 none
+6      overflow entry read   {ignored[7:0], index[3:0]}                 read
+7      result write          entry ID[11:0]                             none
+8      result read           entry ID[11:0]                             read
+9      overflow result write {ignored[7:0], index[3:0]}                 none
+10     overflow result read  {ignored[7:0], index[3:0]}                 read
+11-15  reserved              none                                       error 1
+====== ===================== ========================================== ========
 
 Odd opcodes from 1 to 9 are the writes.
 
