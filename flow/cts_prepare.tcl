@@ -29,10 +29,11 @@ proc pin_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
 }
 
-# a placed clock buffer that the repairs leave alone, driving a clock net of its own name
+# a placed clock buffer that the repairs leave alone, driving a clock net named after it; a
+# netlist cannot give a cell and a net the same name
 proc clock_buffer { name master x y input } {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block "${name}_out"]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
