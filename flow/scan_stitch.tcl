@@ -162,6 +162,38 @@ proc drive_port { block name source } {
   $buffer setPlacementStatus PLACED
 }
 
+proc output_net { block inst } {
+  set net [[$inst findITerm QN] getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+# the partition pin feeds the flop, and the flop drives the port in place of the placer's buffers
+proc end_partition_chain { block name inst } {
+  set nets [list [port_net $block $name]]
+  set driver [[lindex $nets 0] getFirstOutput]
+  while { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set buffer [$driver getInst]
+    lappend nets [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    set driver [[lindex $nets end] getFirstOutput]
+  }
+  if { $driver == "NULL" || ![[[$driver getInst] getMaster] isBlock] } {
+    utl::error FLW 909 "scan port $name is not driven by a partition"
+  }
+  $driver disconnect
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+  set chain [odb::dbNet_create $block "[$inst getName]_scan_in"]
+  $driver connect $chain
+  [$inst findITerm SI] connect $chain
+  drive_port $block $name [output_net $block $inst]
+}
+
 set ::scan_buffer_cell BUFx4_ASAP7_75t_L
 set chain_count [dict get $::floorplan scan_chains]
 set chain_limit [dict get $::floorplan max_chain_length]
@@ -172,6 +204,33 @@ foreach inst [$block getInsts] {
     lappend flops [concat [list $inst] [center $inst]]
   }
 }
+
+# partition chains end on own flops nearest their ports
+# A partition's scan output would otherwise have to cross the top within the output budget of
+# its port, which it misses from the northern partitions.
+set partition_ends {}
+if { [dict get $::floorplan level] == "top" } {
+  set own_ports [concat {*}[dict get $::floorplan scan_ports]]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![string match {scan_out\[*} $name] || $name in $own_ports } {
+      continue
+    }
+    lassign [center $bterm] x y
+    set nearest [lsort -integer -index 1 [lmap item $flops {
+      list $item [expr { abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) }]
+    }]]
+    foreach entry $nearest {
+      set item [lindex $entry 0]
+      if { ![first_stage [lindex $item 0]] } {
+        break
+      }
+    }
+    lappend partition_ends [list $name [lindex $item 0]]
+    set flops [lsearch -all -inline -not -exact $flops $item]
+  }
+}
+
 if { [llength $flops] > $chain_count * $chain_limit } {
   utl::error FLW 907 "[llength $flops] scan flops exceed $chain_count chains of $chain_limit"
 }
@@ -192,15 +251,16 @@ foreach group [strips $flops $chain_count] entry $port_pairs {
   set previous [port_net $block $input]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if { $previous == "NULL" } {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
-      [$inst findITerm QN] connect $previous
-    }
+    set previous [output_net $block $inst]
   }
   drive_port $block $output $previous
   puts "scan chain $chain: $input to $output, [llength $order] flops"
   incr chain
+}
+foreach end $partition_ends {
+  lassign $end name inst
+  end_partition_chain $block $name $inst
+  puts "partition chain to $name: one more flop, [$inst getName]"
 }
 remove_unused_ties $block
 

@@ -328,34 +328,61 @@ def check_chains(check, plan, design):
                     todo.append(outputs_of.get(inst))
         return found, ports
 
-    lengths = []
     chained = set()
     broken = []
-    for scan_in, scan_out in plan["scan_ports"]:
-        net = pin_net.get(scan_in)
+
+    # flops from a net to the ports where the chain leaves, or None if it breaks off
+    def trace(net, name):
         length = 0
         last = None
+        ports = None
         while net is not None:
             found, ports = follow(net)
             if len(found) > 1:
-                broken.append("%s branches after %d flops" % (scan_in, length))
+                broken.append("%s branches after %d flops" % (name, length))
+                ports = None
                 break
             if not found:
-                if scan_out not in ports:
-                    broken.append("%s ends after %d flops away from %s" % (scan_in, length, scan_out))
                 break
+            ports = None
             last = found[0]
             if last in chained:
-                broken.append("%s loops at %s" % (scan_in, last))
+                broken.append("%s loops at %s" % (name, last))
                 break
             chained.add(last)
             length += 1
             net = output_net.get(last)
         if last is not None and first_stage(design, last, drivers, loads):
-            broken.append("%s ends on the synchronizer stage %s" % (scan_in, last))
+            broken.append("%s ends on the synchronizer stage %s" % (name, last))
+        return length, ports
+
+    lengths = []
+    for scan_in, scan_out in plan["scan_ports"]:
+        length, ports = trace(pin_net.get(scan_in), scan_in)
+        if ports is not None and scan_out not in ports:
+            broken.append("%s ends after %d flops away from %s" % (scan_in, length, scan_out))
         lengths.append(length)
+
+    # partition chains may pass through own flops on their way to the ports
+    partitions = {place["name"] for place in plan.get("partitions", [])}
+    ends = {}
+    for net, data in design["nets"].items():
+        for inst, pin in data["terms"]:
+            if inst in partitions and pin.startswith("scan_out"):
+                name = "%s/%s" % (inst, pin)
+                length, ports = trace(net, name)
+                outputs = [port for port in ports or [] if port.startswith("scan_out")]
+                if len(outputs) != 1 or outputs[0] in ends:
+                    broken.append("%s reaches the ports %s" % (name, outputs))
+                else:
+                    ends[outputs[0]] = length
     print("chains: %d, lengths %s, %d of %d scan flops chained" % (len(lengths), lengths, len(chained),
                                                                      len(scan_flops)))
+    if partitions:
+        print("partition chains: %d, own flops %s" % (len(ends), [ends[port] for port in sorted(ends, key=natural)]))
+        own = {scan_out for _, scan_out in plan["scan_ports"]}
+        ports = sorted(name for name in design["pins"] if name.startswith("scan_out") and name not in own)
+        check.expect(sorted(ends) == ports, "partition chains reach %d of %d scan_out ports" % (len(ends), len(ports)))
     check.expect(not broken, "broken chains: %s" % "; ".join(broken[:4]))
     check.expect(len(lengths) == plan["scan_chains"], "%d chains, planned %d" % (len(lengths), plan["scan_chains"]))
     check.expect(lengths and max(lengths) <= plan["max_chain_length"],

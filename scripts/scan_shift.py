@@ -24,9 +24,9 @@ def final_netlist(level):
     return BUILD / level / "orfs" / "results" / "asap7" / level / "base" / "6_final.v"
 
 
-def flow_lengths(path):
+def flow_lengths(path, pattern=r"chains: \d+, lengths"):
     text = need(path).read_text()
-    match = re.search(r"^chains: \d+, lengths \[([\d, ]*)\]", text, re.MULTILINE)
+    match = re.search(rf"^{pattern} \[([\d, ]*)\]", text, re.MULTILINE)
     if not match:
         sys.exit(f"scan_shift: no chain lengths in {path}")
     return [int(value) for value in match.group(1).split(",")]
@@ -98,7 +98,12 @@ def main():
         top_netlist = need(args.top_netlist)
         result_ram = need(ROOT / "rtl" / "models" / "fakeram7_2048x39.sv")
         bench = need(ROOT / "tb" / "mfib_scan_tb.sv")
-        expected = part_lengths * PARTITIONS + flow_lengths(args.top_report)
+        # partition chains end on own flops of the top, which its report counts
+        ends = flow_lengths(args.top_report, r"partition chains: \d+, own flops")
+        if len(ends) != len(part_lengths) * PARTITIONS:
+            sys.exit(f"scan_shift: {len(ends)} partition chains in {args.top_report}")
+        expected = [length + own for length, own in zip(part_lengths * PARTITIONS, ends)]
+        expected += flow_lengths(args.top_report)
         runs.append(("mfib", "mfib_scan_tb", [part_netlist, top_netlist, bucket_ram, result_ram, checker, bench],
                      expected))
     models = cell_models(work)
