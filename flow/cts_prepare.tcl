@@ -59,6 +59,20 @@ set clock_pin_x [expr { [[$clock_pin getBBox] xMin] / double($::dbu) }]
 $mux setLocation [expr { round(($clock_pin_x + 1.0) * $::dbu) }] [expr { round(($core_y0 + 1.0) * $::dbu) }]
 $mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
 
+# a switching port drives a buffer of its own, never logic, so the clock pin gets one beside it
+set port_net [[$::block findBTerm clk] getNet]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend port_loads $iterm
+  }
+}
+set buffered [clock_buffer clock_port_buffer BUFx16f_ASAP7_75t_SL $clock_pin_x [expr { $core_y0 + 1.0 }] $port_net]
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+
 # sink groups: west strip, spine and east region
 lassign [dict get $::floorplan spine] spine_x0 spine_y0 spine_x1 spine_y1
 set ::centre_y [expr { ($spine_y0 + $spine_y1) / 2.0 }]
