@@ -304,9 +304,11 @@ partition *p*    8       [8\ *p* + 7 : 8\ *p*]    1,600
 top              8       [39:32]                  1,600
 ================ ======= ======================== =====================
 
-A level may therefore hold up to 12,800 flops. The partition's pivots take 5,184 and its
-bucket data register 2,560, which puts the partition near 10,000 flops and 1,250 a chain.
-No chain ends on the first stage of the reset synchronizer.
+The partition has 9,366 flops in chains of 1,170 and 1,171, and the top's own 7,042 flops
+stand in chains of 876 and 877. Each partition chain ends on one top flop next to its
+``scan_out`` port, so at the top's ports a partition chain is 1,171 or 1,172 flops long and
+the path to the port starts at a register beside it rather than inside a partition. No chain
+ends on the first stage of the reset synchronizer.
 
 ``test_mode`` is static. It selects ``scan_clk`` and holds the internal reset inactive, so
 shifting never resets the design. ``scan_en`` selects the scan inputs and opens every
