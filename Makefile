@@ -113,13 +113,13 @@ own-checks: xcheck xcheck-netlist scan-shift clock-report vt-share floorplan-che
 xcheck:
 	python3 scripts/xcheck.py
 
-xcheck-netlist: layout-part layout-top
+xcheck-netlist:
 	python3 scripts/xcheck.py --netlist
 
 scan-shift: floorplan-check
 	python3 scripts/scan_shift.py
 
-vt-share: layout-part layout-top
+vt-share:
 	python3 scripts/vt_share.py build/mfib_part/final.def
 	python3 scripts/vt_share.py build/mfib/final.def
 
