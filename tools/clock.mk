@@ -21,3 +21,22 @@ clock-report: scripts/clock_tree_report.tcl
 	  grep -E "^(corner|$$corner|PASS|FAIL)" build/clock/$$corner.log || tail -n 5 build/clock/$$corner.log; \
 	done; \
 	exit $$status
+
+# flat timing of both final layouts, one session a mode and corner
+.PHONY: flat-timing
+flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
+	mkdir -p build/flat
+	status=0; \
+	for mode in func shift; do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    libs="$(SLOW_LIBS)"; \
+	    if [ $$corner = FF ]; then libs="$(FAST_LIBS)"; fi; \
+	    MODE=$$mode CORNER=$$corner SDC=constraints/mfib_$$mode.sdc \
+	      LIBS="$$libs $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
+	      TOP_NETLIST=$(mfib_RESULTS)/6_final.v TOP_SPEF=$(mfib_RESULTS)/6_final.spef \
+	      PART_NETLIST=$(mfib_part_RESULTS)/6_final.v PART_SPEF=$(mfib_part_RESULTS)/6_final.spef PART_DESIGN=mfib_part \
+	      $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/flat_timing.tcl > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E "^($$mode|PASS|FAIL)" build/flat/$$mode.$$corner.log || tail -n 5 build/flat/$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
