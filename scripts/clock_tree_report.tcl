@@ -3,31 +3,8 @@ proc fail { message } {
   exit 1
 }
 
-foreach name {CORNER LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN MACROS DRIVER INSERTION_LIMIT SKEW_LIMIT} {
-  if { ![info exists ::env($name)] || [string trim $::env($name)] == "" } {
-    fail "$name is not given"
-  }
-}
-set inputs [concat $::env(LIBS) [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(PART_NETLIST) $::env(PART_SPEF)]]
-foreach file $inputs {
-  if { ![file readable $file] || [file size $file] == 0 } {
-    fail "cannot read $file"
-  }
-}
-
-# design
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(PART_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-if { [catch { link_design mfib } message] } {
-  fail "link: $message"
-}
-set partitions [get_cells -quiet -filter "ref_name == $::env(PART_DESIGN)" *]
-if { [llength $partitions] == 0 } {
-  fail "no instance of $::env(PART_DESIGN) in the top"
-}
+set ::required {CORNER LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN MACROS DRIVER INSERTION_LIMIT SKEW_LIMIT}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # functional clock through the mux, without derates, so the figures are nominal
 create_clock -name clk -period 769.23 [get_ports clk]
@@ -38,14 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # parasitics of each level, the partitions' by instance
-if { [catch { read_spef $::env(TOP_SPEF) } message] } {
-  fail "top parasitics: $message"
-}
-foreach partition $partitions {
-  if { [catch { read_spef -path [get_full_name $partition] $::env(PART_SPEF) } message] } {
-    fail "parasitics of [get_full_name $partition]: $message"
-  }
-}
+read_flat_parasitics $partitions
 
 # register and macro clock pins; clock gates are part of the tree, not sinks
 set sinks {}
