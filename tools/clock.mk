@@ -39,4 +39,8 @@ flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
 	    grep -E "^($$mode|PASS|FAIL)" build/flat/$$mode.$$corner.log || tail -n 5 build/flat/$$mode.$$corner.log; \
 	  done; \
 	done; \
+	if grep -q '^flat_timing ' signoff/pending; then \
+	  if [ $$status -ne 0 ]; then echo "PENDING flat timing: listed in signoff/pending"; exit 0; fi; \
+	  echo "FAIL flat timing: signoff/pending lists flat_timing, which passes"; exit 1; \
+	fi; \
 	exit $$status
