@@ -59,7 +59,7 @@ early-top: $(EARLY_TOP)
 # whose prerequisite step failed is not run and counts as failed, and no step runs past the budget.
 CI_STEPS = mutants-top synth-part layout-part synth-top layout-top flow-gate-part equiv-part early-part \
   flow-gate-top equiv-top early-top floorplan-check bench-top bench-part mutants-part xcheck scan-shift \
-  clock-report vt-share
+  clock-report flat-timing vt-share
 CI_BUDGET = 7200
 ci_after_layout-part = synth-part
 ci_after_layout-top = synth-top layout-part
@@ -72,6 +72,7 @@ ci_after_early-top = layout-top
 ci_after_floorplan-check = layout-part layout-top
 ci_after_scan-shift = layout-part layout-top floorplan-check
 ci_after_clock-report = layout-part layout-top
+ci_after_flat-timing = layout-part layout-top
 ci_after_vt-share = layout-part layout-top
 
 ci:
@@ -108,7 +109,7 @@ build/ci/%.result:
 	fi
 
 # the project's own checks
-own-checks: xcheck xcheck-netlist scan-shift clock-report vt-share floorplan-check
+own-checks: xcheck xcheck-netlist scan-shift clock-report flat-timing vt-share floorplan-check
 
 xcheck:
 	python3 scripts/xcheck.py
