@@ -6,7 +6,8 @@ area and pin counts against the floorplan, timing budgets across the boundaries 
 corners, the clock and power plans, and the design's own hazards. Findings DR1 to DR9 came
 from the first review and R10 to R12 from a second review of the corrected architecture. Each fix
 is part of *Crossbill-MFIB specification* or *Crossbill-MFIB interface*. A check marked
-planned does not exist yet.
+planned does not exist yet. The figures named here are those of the runs recorded under
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -35,14 +36,14 @@ planned does not exist yet.
      - Reset clears the valid bits of every pivot, every overflow entry and every
        pipeline stage. Result words are not cleared, and software writes a result word
        before the entry that points to it.
-     - Four-state simulation (planned). The bench runs reset_start (a lookup right after
+     - Four-state simulation (``scripts/xcheck.py``). The bench runs reset_start (a lookup right after
        the not-ready window) and reset_mid (a reset in mid-traffic, then a new table).
    * - DR3
      - The sweep address counter sat behind a clock gate whose enable was low in reset.
        It kept its power-up value of 41 and swept only buckets 41 to 63.
      - serious
      - A gated bank that has a reset opens its gate during reset.
-     - Four-state simulation (planned). Sign-off gate-level runs from random starts. The
+     - Four-state simulation (``scripts/xcheck.py``). Sign-off gate-level runs from random starts. The
        bench run reset_start reads every bucket back as zero after the sweep.
    * - DR4
      - With no pivot valid, the 64-to-1 encoder drove bucket address 0, and an entry
@@ -59,7 +60,8 @@ planned does not exist yet.
      - serious
      - A first guess of 240 x 140 um (die about 640 x 330 um) and 2 um halos. The outline
        is set from the first synthesis so that routed utilization is 62%.
-     - Routed utilization from the floorplan check script, at every run (planned).
+     - Routed utilization from the floorplan check script (64.9% at the signed-off
+       partition, within its 3-point tolerance of 62%).
    * - DR6
      - 740.7 - 23.1 - 30 - 99 - 25 gave 560 ps a stage with no derate. With 5% OCV a
        stage has about 500 ps inside a level, and about 420 ps across the partition
@@ -67,7 +69,8 @@ planned does not exist yet.
      - serious
      - Stages are budgeted at 500 ps inside a level and 420 ps across the boundary.
      - Sign-off setup timing at SS with OCV, uncertainty and scan flops, at both levels.
-       Flat timing script (planned).
+       Flat timing script (``make flat-timing``; -1.2 ps at SS in func mode, listed as
+       pending).
    * - DR7
      - The farthest partition clock pin is about 570 um of trunk from the southwest
        corner. At 0.6 ps/um that is 340 ps of wire alone, and 655 ps in all with 280 ps
@@ -75,7 +78,8 @@ planned does not exist yet.
      - minor
      - A trunk of no more than 0.5 ps/um, and a split of 360 ps to the partition clock
        pin and 250 ps inside.
-     - Insertion and skew script through the hierarchy, at every corner (planned).
+     - Insertion and skew script through the hierarchy (``make clock-report``: 607 ps and
+       108 ps at SS).
    * - DR8
      - The identical partitions know their own configuration requests only by
        ``cmd_sel``. One shared ``cmd_sel`` net would write an entry into all four.
@@ -89,14 +93,14 @@ planned does not exist yet.
      - minor
      - ceil(5 x EPB / 8) bucket macros and ceil(EPB / 8) result macro pairs, with a 4-bit
        slot field at every size.
-     - Cell and macro counts of the first synthesis, recorded with the chosen size
-       (planned).
+     - Cell and macro counts of the first synthesis, recorded with the chosen size of 16 in
+       the run record of the first synthesis.
    * - R10
      - Repeaters planned for the 12 um channel between the partition columns would sit in
        rows too short to get well taps, and break the tap distance rule.
      - serious
      - No standard cell in that channel. Repeaters stand in the spine and the end strips.
-     - Floorplan check script (``scripts/check_floorplan.py``, planned) and the sign-off
+     - Floorplan check script (``scripts/check_floorplan.py``) and the sign-off
        tap check on the placed layout.
    * - R11
      - At 8 entries a bucket only one result macro pair is built. Selecting the pair by
