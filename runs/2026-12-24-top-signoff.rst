@@ -47,5 +47,5 @@ SLVT share                       10.0%
 ================================ ==================================
 
 Every check passed, and frozen, antenna and rebuilt were not applicable, except the DRC
-deck, which had run on 306 of the die's 519 windows without a reported failure when this
+deck, which had run on 306 of the die's 519 windows when this
 record was written, so the run had no verdict yet.

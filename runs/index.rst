@@ -18,6 +18,8 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-24  14141f8   mfib_part  sign-off, PASS   +3.8       0        +18.1    2,883    0     7,674     2026-12-24-partition-signoff.rst
 2026-12-24  b7b0e8f   mfib       routed, trunk    -25.7      -79.1    -2.9     n/r       0     n/a       2026-12-24-top-clock-tree.rst
 2026-12-24  387fb00   mfib       routed, repair   -16.8      -31.8    +2.4     4        0     n/a       2026-12-24-top-clock-tree.rst
+2026-12-24  6d21726   mfib       routed, scan out -0.6       -0.6     +2.3     4        0     n/a       2026-12-24-top-signoff.rst
+2026-12-24  fa0c858   mfib       sign-off         +12.0      0        +1.4     4        0     n/a       2026-12-24-top-signoff.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
