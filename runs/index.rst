@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Slack figures are at SS for setup and the worse
 of SS and FF for hold, at 769.2 ps, in ps. "flow" figures come from the layout flow's own
-timing with extracted wires, "sign-off" figures from the sign-off command. Area is the
-standard-cell area without fill, taps and macros.
+timing with extracted wires, "sign-off" figures from the sign-off command. DRC is the
+router's own count of violations. Area is the standard-cell area without fill, taps and
+macros.
 
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 Date        Commit    Level      Stage reached    WNS        TNS      Hold     Overflow DRC   Area um2  Record
