@@ -46,6 +46,16 @@ flat clock skew, SS / FF         108 / 89 ps (limit 120)
 SLVT share                       10.0%
 ================================ ==================================
 
-Every check passed, and frozen, antenna and rebuilt were not applicable, except the DRC
-deck, which had run on 306 of the die's 519 windows when this
-record was written, so the run had no verdict yet.
+The run took 80 minutes, 78 of them in the DRC deck on 519 of the die's 2,592 windows, and
+ended::
+
+  PASS  drc          3 of 3 items passed, 4707 s
+          note: 178573 markers lie in 13 rules that stock blocks break too, and are not judged
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail mfib_part: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL mfib (not signed off): 28 passed; failed: levels
+
+Every other check passed. The partition's passing run had judged its GDS of 00:43; a later
+rebuild of the partition, which the top's stitching and clock hooks triggered, wrote the same
+layout to a new file. The partition's run has to be repeated on that file, and the top's
+levels check after it. This is listed as pending.

@@ -1,4 +1,22 @@
 name,figure,value
+mfib,bench_cycles,1874
+mfib,bench_latency_cycles,14
+mfib,bench_lookup_rate_pct,100
+mfib,bench_lookup_window_end_ns,1438.36
+mfib,bench_lookup_window_start_ns,515.13
+mfib,cell_area_um2,4907.07
+mfib,core_area_um2,254350
+mfib,die_area_um2,256666
+mfib,excepted_endpoints,4
+mfib,exceptions,10
+mfib,hold_slack_ns,0.001378
+mfib,max_delays_ns,10.7692
+mfib,period_ns,0.76923
+mfib,power_mw,37.8947
+mfib,setup_slack_ns,0.01196
+mfib,synth_cells,17804
+mfib,timed_endpoints,30614
+mfib,wire_length_um,545296
 mfib_part,bench_cycles,1874
 mfib_part,bench_latency_cycles,14
 mfib_part,bench_lookup_rate_pct,100

@@ -34,7 +34,7 @@ layouts that commit fa0c858 builds (`build/signoff/mfib_part`, SIGNOFF PASS, and
 | channel between partition columns | <= 12 um, no cells | | 11.7 um, blocked |
 | outline | about 2:1 | 273.9 x 108.0 um | 715.8 x 358.6 um (2.0:1) |
 | routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 |
-| router and DRC violations | 0 | 0 / 0 | 0 / running |
+| router and DRC violations | 0 | 0 / 0 | 0 / 0 |
 | mutants caught, all / control | 85% / 70% | 93% / 90% | 100% / 95% |
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
 | synthesized cells | planned 72,000 / 31,000 | 28,311 | 17,812 (own logic) |
@@ -57,8 +57,10 @@ Closed for revision A:
 - the RTL of both levels at full size, with `ENTRIES_PER_BUCKET` = 16;
 - the testbench (11 runs), line and branch coverage of 100%, and mutants at both levels;
 - the partition `mfib_part`: SIGNOFF PASS, recorded in `runs/signoff.csv`;
-- the top `mfib`: every check of the whole sign-off run passed but DRC, which was still
-  running when these files were written (`runs/2026-12-24-top-signoff.rst`);
+- the top `mfib`: the whole sign-off run passed 28 checks and failed only `levels`, because
+  the partition's GDS was written again by a later, identical rebuild after the partition's
+  own passing run; the top is therefore not signed off until the partition's run is repeated
+  on the current file (`mfib:levels` in `signoff/pending`, `runs/2026-12-24-top-signoff.rst`);
 - the project's own checks: reset X-check, scan shift through all 40 chains, flat clock
   insertion and skew, SLVT share, and the floorplan check;
 - CI from a clean checkout through routing and GDS at both levels, with the flow's gate and
