@@ -19,6 +19,20 @@ proc captured { command } {
   return [list $failed $message $lines]
 }
 
+# indented lines of a check's output name its faults, the rest are notes
+proc faults_and_notes { lines } {
+  set faults {}
+  set notes {}
+  foreach line $lines {
+    if { [string match " *" $line] } {
+      lappend faults [string trim $line]
+    } else {
+      lappend notes $line
+    }
+  }
+  return [list $faults $notes]
+}
+
 proc section { name faults notes count } {
   puts "begin $name"
   foreach line $notes {
@@ -44,28 +58,12 @@ lassign [captured { check_setup -verbose -unconstrained_endpoints }] failed mess
 if { $failed } {
   error $message
 }
-set faults {}
-set notes {}
-foreach line $lines {
-  if { [string match " *" $line] } {
-    lappend faults [string trim $line]
-  } else {
-    lappend notes $line
-  }
-}
+lassign [faults_and_notes $lines] faults notes
 section unconstrained $faults $notes [llength $faults]
 
 # placement legality
 lassign [captured { check_placement -verbose }] failed message lines
-set faults {}
-set notes {}
-foreach line $lines {
-  if { [string match " *" $line] } {
-    lappend faults [string trim $line]
-  } else {
-    lappend notes $line
-  }
-}
+lassign [faults_and_notes $lines] faults notes
 if { $failed && [llength $faults] == 0 } {
   lappend faults $message
 }
