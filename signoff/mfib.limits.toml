@@ -1,8 +1,9 @@
 # Crossbill-MFIB top level (mfib), with four hardened search partitions.
-# The top's own planned size is 31,000 cells; cells is a ceiling of twice that.
+# The top's own planned size, as corrected by the first synthesis, is 17,812 cells;
+# cells is a ceiling of twice that.
 kind = "block"
 kit = "asap7"
-cells = 62000
+cells = 36000
 
 # The 3% static drop per rail is shared out between the levels: 1% here, 2% in each partition.
 [limits]
@@ -59,3 +60,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16.0
+
+# Outline: the four partitions, the column channel, the spine and the end regions at about 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 260000.0

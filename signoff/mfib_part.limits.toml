@@ -1,8 +1,9 @@
 # Search partition (mfib_part), hardened and placed four times at the top.
-# Planned size at 16 entries per bucket is 72,000 cells; cells is a ceiling of twice that.
+# Planned size at 16 entries per bucket, as corrected by the first synthesis, is 28,311 cells;
+# cells is a ceiling of twice that.
 kind = "block"
 kit = "asap7"
-cells = 144000
+cells = 57000
 
 # The 3% static drop per rail is shared out between the levels: 2% here, 1% at the top.
 [limits]
@@ -30,3 +31,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline: standard cells at 62% routed utilization, plus the ten macros and their halos.
+[[goal]]
+figure = "die_area_um2"
+max = 31000.0
