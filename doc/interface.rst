@@ -53,14 +53,13 @@ rtn_hit       1     out   a bucket entry matched
 rtn_prio      13    out   priority of the winning entry
 rtn_id        10    out   {bucket[5:0], slot[3:0]} of the winning entry
 rtn_err       1     out   the searched bucket holds a valid entry with bad parity
-rtn_rd_valid  1     out   configuration read data is valid
-rtn_rd_data   160   out   configuration read data; all zero unless ``rtn_rd_valid``
+rtn_rd_data   160   out   configuration read data; all zero unless a read answers
 ============= ===== ===== ========================================================
 
 A command presented in cycle *t* returns its ``rtn_`` outputs in cycle *t* + 7, from the
 partition's output registers. ``rtn_hit``, ``rtn_prio``, ``rtn_id`` and ``rtn_err`` are
 zero in every cycle that does not carry a lookup's result, and ``rtn_rd_data`` is zero in
-every cycle in which ``rtn_rd_valid`` is low.
+every cycle that does not carry this partition's read data.
 
 ====== ============ ==================================================================
 cmd_op Command      Acts when

@@ -94,7 +94,6 @@ module mfib (
     .rtn_prio     (part_prio[0]),
     .rtn_id       (part_id[0]),
     .rtn_err      (part_error[0]),
-    .rtn_rd_valid (),
     .rtn_rd_data  (part_read_data[0])
   );
 
@@ -113,7 +112,6 @@ module mfib (
     .rtn_prio     (part_prio[1]),
     .rtn_id       (part_id[1]),
     .rtn_err      (part_error[1]),
-    .rtn_rd_valid (),
     .rtn_rd_data  (part_read_data[1])
   );
 
@@ -132,7 +130,6 @@ module mfib (
     .rtn_prio     (part_prio[2]),
     .rtn_id       (part_id[2]),
     .rtn_err      (part_error[2]),
-    .rtn_rd_valid (),
     .rtn_rd_data  (part_read_data[2])
   );
 
@@ -151,7 +148,6 @@ module mfib (
     .rtn_prio     (part_prio[3]),
     .rtn_id       (part_id[3]),
     .rtn_err      (part_error[3]),
-    .rtn_rd_valid (),
     .rtn_rd_data  (part_read_data[3])
   );
 

@@ -18,7 +18,6 @@ module mfib_part #(
   output logic [12:0]  rtn_prio,
   output logic [9:0]   rtn_id,
   output logic         rtn_err,
-  output logic         rtn_rd_valid,
   output logic [159:0] rtn_rd_data
 );
 
@@ -433,14 +432,12 @@ module mfib_part #(
       rtn_prio     <= '0;
       rtn_id       <= '0;
       rtn_err      <= 1'b0;
-      rtn_rd_valid <= 1'b0;
     end else begin
       rtn_hit      <= result_hit;
       rtn_prio     <= result_hit ? winner_priority : '0;
       rtn_id       <= result_hit ? {s6_bucket, winner_select[2] || winner_select[3],
                                     winner_select[1] || winner_select[3], winner_slot} : '0;
       rtn_err      <= s6_search && s6_error;
-      rtn_rd_valid <= s6_read;
     end
   end
 

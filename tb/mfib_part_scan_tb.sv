@@ -11,7 +11,6 @@ module mfib_part_scan_tb;
   logic [12:0]  rtn_prio;
   logic [9:0]   rtn_id;
   logic         rtn_err;
-  logic         rtn_rd_valid;
   logic [159:0] rtn_rd_data;
 
   // in shift the top drives scan_clk onto the partition clock and holds its reset inactive
@@ -30,7 +29,6 @@ module mfib_part_scan_tb;
     .rtn_prio     (rtn_prio),
     .rtn_id       (rtn_id),
     .rtn_err      (rtn_err),
-    .rtn_rd_valid (rtn_rd_valid),
     .rtn_rd_data  (rtn_rd_data)
   );
 

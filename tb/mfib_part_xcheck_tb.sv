@@ -37,7 +37,6 @@ module mfib_part_xcheck_tb;
   logic [12:0]  rtn_prio;
   logic [9:0]   rtn_id;
   logic         rtn_err;
-  logic         rtn_rd_valid;
   logic [159:0] rtn_rd_data;
 
   mfib_part dut (
@@ -55,7 +54,6 @@ module mfib_part_xcheck_tb;
     .rtn_prio     (rtn_prio),
     .rtn_id       (rtn_id),
     .rtn_err      (rtn_err),
-    .rtn_rd_valid (rtn_rd_valid),
     .rtn_rd_data  (rtn_rd_data)
   );
 
@@ -103,11 +101,11 @@ module mfib_part_xcheck_tb;
   always @(negedge clk) begin
     if (edges >= RESET_ACTED_EDGE) begin
       checked++;
-      if ($isunknown({rtn_hit, rtn_rd_valid, rtn_err})) begin
-        fail($sformatf("rtn_hit %b, rtn_rd_valid %b, rtn_err %b", rtn_hit, rtn_rd_valid, rtn_err));
+      if ($isunknown({rtn_hit, rtn_err, rtn_rd_data})) begin
+        fail($sformatf("rtn_hit %b, rtn_err %b, rtn_rd_data %h", rtn_hit, rtn_err, rtn_rd_data));
       end else begin
         hits += int'(rtn_hit);
-        reads += int'(rtn_rd_valid);
+        reads += int'(|rtn_rd_data);
         parity_errors += int'(rtn_err);
       end
     end
@@ -145,9 +143,10 @@ module mfib_part_xcheck_tb;
     expected_errors += parity_error;
   endtask
 
-  task automatic read(input logic [2:0] op, input logic select, input logic [9:0] index);
+  // only a word that holds a one shows on the read bus
+  task automatic read(input logic [2:0] op, input logic select, input logic [9:0] index, input bit written);
     command(op, select, index, 'x);
-    if (select && (op == OP_ENTRY_READ || op == OP_PIVOT_READ))
+    if (select && written && (op == OP_ENTRY_READ || op == OP_PIVOT_READ))
       expected_reads++;
   endtask
 
@@ -184,15 +183,15 @@ module mfib_part_xcheck_tb;
 
     // commands for another partition, and codes that do nothing
     entry_write(1'b0, ENTRY_INDEX, entry_word(KEY_MISS, 13'd200, 2'b00));
-    read(OP_ENTRY_READ, 1'b0, ENTRY_INDEX);
+    read(OP_ENTRY_READ, 1'b0, ENTRY_INDEX, 1'b1);
     command(3'd5, 1'b1, ENTRY_INDEX, 'x);
     command(3'd7, 1'b1, ENTRY_INDEX, 'x);
 
     // reads, of written and of never written words
-    read(OP_ENTRY_READ, 1'b1, ENTRY_INDEX);
-    read(OP_ENTRY_READ, 1'b1, {6'd9, 4'd0});
-    read(OP_PIVOT_READ, 1'b1, PIVOT_INDEX);
-    read(OP_PIVOT_READ, 1'b1, 10'd9);
+    read(OP_ENTRY_READ, 1'b1, ENTRY_INDEX, 1'b1);
+    read(OP_ENTRY_READ, 1'b1, {6'd9, 4'd0}, 1'b0);
+    read(OP_PIVOT_READ, 1'b1, PIVOT_INDEX, 1'b1);
+    read(OP_PIVOT_READ, 1'b1, 10'd9, 1'b0);
 
     // an entry with bad parity beside the hit
     entry_write(1'b1, BAD_ENTRY_INDEX, entry_word(KEY_HIT, 13'd300, 2'b01));
