@@ -85,6 +85,61 @@ to 63, one a cycle. ``rst_n`` must be low for at least 2 cycles. A pivot's mask 
 are not reset, so after reset a pivot read returns valid 0 and a mask and value that are
 unknown until the pivot is written.
 
+Bucket macro activity
+~~~~~~~~~~~~~~~~~~~~~
+
+The bucket word of 2,560 bits is striped over the ten bucket macros, macro *m* holding bits
+256\ *m* to 256\ *m* + 255. An entry therefore lies in one or two macros.
+
+==== ====== ==== ======
+Slot Macros Slot Macros
+==== ====== ==== ======
+0    0      8    5
+1    0, 1   9    5, 6
+2    1      10   6
+3    1, 2   11   6, 7
+4    2, 3   12   7, 8
+5    3      13   8
+6    3, 4   14   8, 9
+7    4      15   9
+==== ====== ==== ======
+
+A macro samples its chip enable and write enable at the rising edge that ends the cycle in
+which they are asserted. The chip enable of a macro is asserted in a cycle when a row below
+gives that macro and that cycle, and in no other cycle. The rows give the cycle for a
+command presented in cycle *t*, and for the sweep after reset.
+
+====================== ================ =================== ================================
+Cause                  Cycle            Macros              Access
+====================== ================ =================== ================================
+lookup that matches a  *t* + 2          all ten             read of the bucket of the lowest
+valid pivot                                                 matching pivot
+entry read             *t* + 2          those with the slot read of bucket ``cmd_index[9:4]``
+entry write            *t* + 2          those with the slot read of bucket ``cmd_index[9:4]``
+entry write, idle slot *t* + 3          those with the slot write of the read word merged
+                                                            with the new entry
+bucket sweep           each of the 64   all ten             write of zeros to words 0 to 63,
+                       cycles after the                     in order
+                       reset register
+                       goes high
+====================== ================ =================== ================================
+
+The write enable is asserted only in the cycles of the two write rows. Entry reads and
+writes count only when ``cmd_sel`` is high, while a lookup counts whatever ``cmd_sel`` is.
+A lookup that matches no valid pivot, a pivot write, a pivot read and codes 5 to 7 enable
+no macro, and the slot field of ``cmd_index`` enables nothing in any other command or in an
+empty cycle. While the reset register is low, no enable is asserted. A command enables
+nothing if that register is low in any cycle from *t* to the cycle of its row. A reset in
+the sweep ends it, and the sweep starts again from word 0 when the register goes high.
+
+The bucket data register holds 2,560 bits behind ten clock gates, one for each macro, which
+share one enable. It loads at the rising edge that ends cycle *t* + 3 for a lookup that
+matches a valid pivot and for an entry read, when the reset register is high in cycles *t*
+to *t* + 2. It loads whole, so an entry read loads the outputs of all ten macros although it
+uses only the slot's bits. The register holds its value at every other edge, so entry
+writes, pivot commands, lookups that match no pivot and the sweep never load it. With
+``scan_en`` high the clock gates are open, and the register is clocked at every edge.
+
 Request
 -------
 
