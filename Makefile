@@ -1,12 +1,22 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# A rule that names $(call content,FILE) runs again when the content of FILE changes, not its
+# date, so that a new checkout or an identical rebuild starts nothing downstream. Its recipe
+# takes the file as $(input).
+content = $(patsubst %,build/stamps/%.sha,$(1))
+input = $(patsubst build/stamps/%.sha,%,$<)
+build/stamps/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+.PHONY: FORCE
+
 include tools/tools.mk
 
 SIGNOFF := signoff run -j 4
 
 .PHONY: all synth-part synth-top layout-part layout-top floorplan-check bench bench-top bench-part mutants mutants-top mutants-part \
-  early early-part early-top ci signoff own-checks xcheck xcheck-netlist scan-shift vt-share
+  early early-part early-top ci signoff own-checks xcheck xcheck-netlist enable-check scan-shift vt-share
 
 all: synth-part synth-top layout-part layout-top
 
@@ -109,13 +119,16 @@ build/ci/%.result:
 	fi
 
 # the project's own checks
-own-checks: xcheck xcheck-netlist scan-shift clock-report flat-timing vt-share floorplan-check
+own-checks: xcheck xcheck-netlist enable-check scan-shift clock-report flat-timing vt-share floorplan-check
 
 xcheck:
 	python3 scripts/xcheck.py
 
 xcheck-netlist:
 	python3 scripts/xcheck.py --netlist
+
+enable-check:
+	python3 scripts/enable_check.py
 
 scan-shift: floorplan-check
 	python3 scripts/scan_shift.py
