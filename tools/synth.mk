@@ -13,8 +13,8 @@ define synthesize
 	cat $(@D)/synth_cells.txt
 endef
 
-$(SYNTH_PART): tools/synth.tcl constraints/mfib_part_flow.sdc constraints/mfib_part_func.sdc designs/mfib_part.json $(PART_RTL)
+$(SYNTH_PART): $(call content,tools/synth.tcl constraints/mfib_part_flow.sdc constraints/mfib_part_func.sdc designs/mfib_part.json $(PART_RTL))
 	$(call synthesize,mfib_part,$(PART_RTL))
 
-$(SYNTH_TOP): tools/synth.tcl constraints/mfib_flow.sdc constraints/mfib_func.sdc designs/mfib.json $(TOP_RTL)
+$(SYNTH_TOP): $(call content,tools/synth.tcl constraints/mfib_flow.sdc constraints/mfib_func.sdc designs/mfib.json $(TOP_RTL))
 	$(call synthesize,mfib,$(TOP_RTL))
