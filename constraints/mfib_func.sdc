@@ -38,11 +38,20 @@ set_output_delay {*}$outside -max [expr {0.50 * $period}] $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # scan chains
-# Every chain starts and ends on functional registers, so the scan ports keep a budget here too.
 set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan-only paths are timed in shift mode alone. With scan_en held at 0 every scan flop takes D,
+# so no scan input and no SI pin reaches a register or an output in this mode; the equivalence
+# run of the final netlist against the RTL, with scan_en at 0, proves it. The scan outputs are
+# read by the tester in shift mode only. The layout constraints keep these paths, for hold repair.
+if {![info exists ::scan_paths_timed]} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+  set_false_path -to [get_pins -hierarchical */SI]
+}
 
 # reset
 # rst_n is asynchronous and enters through a two-stage synchronizer. Bound it to one period so that

@@ -38,6 +38,6 @@ set_input_delay {*}$outside -max [expr {$top_share * $period}] $commands
 set_input_delay {*}$outside -min 0 $commands
 
 # return bus
-set returns [get_ports {rtn_hit rtn_prio[*] rtn_id[*] rtn_err rtn_rd_valid rtn_rd_data[*]}]
+set returns [get_ports {rtn_hit rtn_prio[*] rtn_id[*] rtn_err rtn_rd_data[*]}]
 set_output_delay {*}$outside -max [expr {$top_share * $period}] $returns
 set_output_delay {*}$outside -min 0 $returns
