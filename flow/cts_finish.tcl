@@ -40,8 +40,9 @@ proc buffered_from { net root } {
   return 1
 }
 
-# each memory clock pin gets a strong leaf buffer of its own beside it; its pin is a load of some 25 fF,
-# so the buffer hangs two levels above the nearest register leaf to arrive with the registers
+# each memory clock pin gets a strong leaf buffer of its own beside it, fed from the net that feeds the
+# nearest register leaf, so that the pin arrives with that leaf's registers; hung two levels up, the
+# macros ran 55 ps ahead of the registers' mean
 set ::memory_clock_buffer BUFx12_ASAP7_75t_L
 set index 0
 foreach entry $::memory_clocks {
@@ -66,11 +67,8 @@ foreach entry $::memory_clocks {
     continue
   }
   set feed $best
-  foreach level {1 2} {
-    set driver [$feed getFirstOutput]
-    if { $feed == $root || $driver == "NULL" } {
-      break
-    }
+  set driver [$feed getFirstOutput]
+  if { $feed != $root && $driver != "NULL" } {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_clock_buffer] "memory_clock_buffer_$index"]

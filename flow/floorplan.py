@@ -12,13 +12,16 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 WIDTH_GRID = 0.432
 HEIGHT_GRID = 2.16
+# two rows, so that a partition mirrored about x keeps the rail order of the top's rows
+PARTITION_HEIGHT_GRID = 0.54
 CORE_MARGIN = 1.08
 HALO = 2.0
 MIN_ROW_LENGTH = 14.0
 ROW_MARGIN = 1.08
 PORT_ROWS = 20
 ROUTED_UTILIZATION = 0.62
-ROUTING_GROWTH = 0.15
+# the tree, repair and hold buffers over the scan netlist's area, measured at the routed partition
+ROUTING_GROWTH = 0.08
 HOLD_BUFFERS_PER_MACRO_INPUT = 5
 HOLD_BUFFER_CELL = "BUFx2_ASAP7_75t_L"
 PIN_TRACK = 0.048
@@ -326,13 +329,15 @@ def partition(arguments, masters):
         columns.append({"x": x, "orient": "R0", "channel": pair})
         x += macro_width
     core_width = snap_up(x, SITE_WIDTH)
-    blocks = [(0, 2), (2, 4), (4, 5)]
-    keepout_estimate = sum((macro_width * (last - first) + 2 * HALO) * (band_height + HALO) for first, last in blocks)
+    # blocks of abutting columns, with their halo sides; the last stands at the core's east edge
+    blocks = [(0, 2, 2), (2, 4, 2), (4, 5, 1)]
+    keepout_estimate = sum((macro_width * (last - first) + sides * HALO) * (band_height + HALO)
+                           for first, last, sides in blocks)
     core_height = ((routed_channel + routed_north) / ROUTED_UTILIZATION + keepout_estimate) / core_width
     core_height = snap_up(max(core_height, band_height + HALO + PORT_ROWS * ROW_HEIGHT), ROW_HEIGHT)
 
     die_width = snap_up(core_width + 2 * CORE_MARGIN, WIDTH_GRID)
-    die_height = snap_nearest(core_height + 2 * CORE_MARGIN, HEIGHT_GRID)
+    die_height = snap_nearest(core_height + 2 * CORE_MARGIN, PARTITION_HEIGHT_GRID)
     core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + snap_down(die_width - 2 * CORE_MARGIN, SITE_WIDTH),
             CORE_MARGIN + snap_down(die_height - 2 * CORE_MARGIN, ROW_HEIGHT)]
     core_width = core[2] - core[0]

@@ -295,6 +295,7 @@ proc repeater_tree { net inverted } {
 }
 
 set enable [[[lindex [lindex $flops 0] 0] findITerm SE] getNet]
+$enable setDoNotTouch 0
 while { [set driver [$enable getFirstOutput]] != "NULL" && [repeater [$driver getInst]] } {
   set input [[[$driver getInst] findITerm A] getNet]
   if { [llength [$input getBTerms]] > 0 } {

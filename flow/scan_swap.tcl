@@ -31,3 +31,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops swapped in: $swapped"
+
+# The placer leaves the enable alone until the stitching builds its tree: its timing-driven
+# repair would otherwise buffer it into a form that the stitching can't take apart.
+$enable setDoNotTouch 1

@@ -6,7 +6,8 @@ import re
 import sys
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-REPEATERS = ("BUF", "INV", "HB")
+# the repair also buffers with the clock inverters (CKINVDC)
+REPEATERS = ("BUF", "INV", "HB", "CKINV", "CKBUF")
 ROW_HEIGHT = 0.27
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
