@@ -3,3 +3,4 @@ include tools/synth.mk
 include tools/gate.mk
 include tools/clock.mk
 include tools/eqcheck.mk
+-include tools/eco.mk
