@@ -86,10 +86,21 @@ proc first_stage { inst } {
   if { $data == "NULL" || $output == "NULL" } {
     return 0
   }
+  # the flop's inverted output may reach the second stage through an inverter
   set loads {}
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
+  set nets [list $output]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "SI" } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [regexp {^(BUF|INV)} [[$load getMaster] getName]] && [[$load findITerm Y] getNet] != "NULL" } {
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
     }
   }
   return [expr { [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] == "D" }]

@@ -81,7 +81,7 @@ def read_def(path):
         if not found:
             continue
         design["nets"][found.group(1)] = {
-            "terms": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry),
+            "terms": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+", 1)[0]),
             "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", entry))}
     if "BLOCKAGES" in text:
         for found in re.finditer(r"-\s+PLACEMENT.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
@@ -404,8 +404,18 @@ def first_stage(design, inst, drivers, loads):
         net = next((n for n, entry in design["nets"].items() if (source, "A") in entry["terms"]), None)
     if net is None or not any(term[0] == "PIN" for term in design["nets"][net]["terms"]):
         return False
-    output = next((n for n, entry in design["nets"].items() if (inst, "QN") in entry["terms"]), None)
-    sinks = [term for term in loads.get(output, []) if term[1] != "SI" and not term[2].startswith("BUF")]
+    # the flop's inverted output may reach the second stage through repeaters
+    outputs = {source: net for net, (source, pin) in drivers.items()}
+    sinks, todo, seen = [], [outputs.get(inst)], set()
+    while todo:
+        for term in loads.get(todo.pop(), []):
+            if term[1] in ("SI", "QN", "Y") or term[0] in seen:
+                continue
+            if term[2].startswith(REPEATERS) and term[1] == "A":
+                seen.add(term[0])
+                todo.append(outputs.get(term[0]))
+            else:
+                sinks.append(term)
     return len(sinks) == 1 and sinks[0][1] == "D"
 
 
