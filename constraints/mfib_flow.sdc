@@ -6,9 +6,13 @@ source [file join [file dirname [info script]] mfib_func.sdc]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # The scan enable is given a quarter of the period, both early and late, so that its tree and pins
-# are timed in layout without hold buffers on it. The clock gates take it some 180 ps ahead of the
-# registers, which leaves no room for half a period.
+# are timed in layout without hold buffers on it. It switches only in shift mode, where every
+# register runs on scan_clk, whose 10 ns period is 13 periods of clk, so its setup is checked over
+# that period: the tree from the south edge to the partitions' pins takes some 310 ps.
 set_input_delay {*}$outside [expr {0.25 * $period}] [get_ports scan_en]
+set shift_cycles [expr {int(10000.0 / $period)}]
+set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
 
 # The reset pin also gets a delay here, so that the synchronizer's first stage counts as a timed
 # endpoint in layout; its bound stays the functional constraints' set_max_delay.
