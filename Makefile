@@ -137,9 +137,15 @@ vt-share:
 	python3 scripts/vt_share.py build/mfib_part/final.def
 	python3 scripts/vt_share.py build/mfib/final.def
 
-# full sign-off, with every level rebuilt; the partition first, since the top's run needs its pass
+# Whole sign-off: every level is built, or kept where its inputs' content is unchanged, and the
+# partition is judged ahead of the top on the same files, since the top's run needs its pass. A
+# failing run does not stop the next one; the target fails at the end. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) -B all
-	$(SIGNOFF) signoff/mfib_part.toml --out build/signoff/mfib_part
-	$(SIGNOFF) signoff/mfib.toml --out build/signoff/mfib
-	$(MAKE) own-checks
+	$(MAKE) all part-views pictures
+	status=0; \
+	$(SIGNOFF) signoff/mfib_part.toml $(SIGNOFF_FLAGS) --out build/signoff/mfib_part || status=1; \
+	$(SIGNOFF) signoff/mfib.toml $(SIGNOFF_FLAGS) --out build/signoff/mfib || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
