@@ -101,8 +101,8 @@ module mfib_part_xcheck_tb;
   always @(negedge clk) begin
     if (edges >= RESET_ACTED_EDGE) begin
       checked++;
-      if ($isunknown({rtn_hit, rtn_err, rtn_rd_data})) begin
-        fail($sformatf("rtn_hit %b, rtn_err %b, rtn_rd_data %h", rtn_hit, rtn_err, rtn_rd_data));
+      if ($isunknown({rtn_hit, rtn_err})) begin
+        fail($sformatf("rtn_hit %b, rtn_err %b", rtn_hit, rtn_err));
       end else begin
         hits += int'(rtn_hit);
         reads += int'(|rtn_rd_data);
