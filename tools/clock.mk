@@ -5,42 +5,51 @@ CLOCK_CORNERS = SS FF
 CLOCK_MACROS = fakeram7_*
 CLOCK_DRIVER = BUFx4_ASAP7_75t_L
 
+# revision A unless a caller names other layouts, folders, period or pending row
+CLOCK_PART_RESULTS ?= $(mfib_part_RESULTS)
+CLOCK_TOP_RESULTS ?= $(mfib_RESULTS)
+CLOCK_REPORT_DIR ?= build/clock
+FLAT_TIMING_DIR ?= build/flat
+FLAT_TIMING_KEY ?= flat_timing
+CLOCK_PERIOD ?=
+clock_period_env = $(if $(CLOCK_PERIOD),PERIOD=$(CLOCK_PERIOD) )
+
 .PHONY: clock-report
 clock-report: scripts/clock_tree_report.tcl
-	mkdir -p build/clock
+	mkdir -p $(CLOCK_REPORT_DIR)
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  libs="$(SLOW_LIBS)"; \
 	  if [ $$corner = FF ]; then libs="$(FAST_LIBS)"; fi; \
-	  CORNER=$$corner LIBS="$$libs $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
-	    TOP_NETLIST=$(mfib_RESULTS)/6_final.v TOP_SPEF=$(mfib_RESULTS)/6_final.spef \
-	    PART_NETLIST=$(mfib_part_RESULTS)/6_final.v PART_SPEF=$(mfib_part_RESULTS)/6_final.spef \
+	  $(clock_period_env)CORNER=$$corner LIBS="$$libs $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
+	    TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v TOP_SPEF=$(CLOCK_TOP_RESULTS)/6_final.spef \
+	    PART_NETLIST=$(CLOCK_PART_RESULTS)/6_final.v PART_SPEF=$(CLOCK_PART_RESULTS)/6_final.spef \
 	    PART_DESIGN=mfib_part MACROS='$(CLOCK_MACROS)' DRIVER=$(CLOCK_DRIVER) \
 	    INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	    $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_tree_report.tcl > build/clock/$$corner.log 2>&1 || status=1; \
-	  grep -E "^(corner|$$corner|PASS|FAIL)" build/clock/$$corner.log || tail -n 5 build/clock/$$corner.log; \
+	    $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_tree_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(corner|$$corner|PASS|FAIL)" $(CLOCK_REPORT_DIR)/$$corner.log || tail -n 5 $(CLOCK_REPORT_DIR)/$$corner.log; \
 	done; \
 	exit $$status
 
 # flat timing of both final layouts, one session a mode and corner
 .PHONY: flat-timing
 flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
-	mkdir -p build/flat
+	mkdir -p $(FLAT_TIMING_DIR)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    libs="$(SLOW_LIBS)"; \
 	    if [ $$corner = FF ]; then libs="$(FAST_LIBS)"; fi; \
-	    MODE=$$mode CORNER=$$corner SDC=constraints/mfib_$$mode.sdc \
+	    $(clock_period_env)MODE=$$mode CORNER=$$corner SDC=constraints/mfib_$$mode.sdc \
 	      LIBS="$$libs $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
-	      TOP_NETLIST=$(mfib_RESULTS)/6_final.v TOP_SPEF=$(mfib_RESULTS)/6_final.spef \
-	      PART_NETLIST=$(mfib_part_RESULTS)/6_final.v PART_SPEF=$(mfib_part_RESULTS)/6_final.spef PART_DESIGN=mfib_part \
-	      $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/flat_timing.tcl > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
-	    grep -E "^($$mode|PASS|FAIL)" build/flat/$$mode.$$corner.log || tail -n 5 build/flat/$$mode.$$corner.log; \
+	      TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v TOP_SPEF=$(CLOCK_TOP_RESULTS)/6_final.spef \
+	      PART_NETLIST=$(CLOCK_PART_RESULTS)/6_final.v PART_SPEF=$(CLOCK_PART_RESULTS)/6_final.spef PART_DESIGN=mfib_part \
+	      $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E "^($$mode|PASS|FAIL)" $(FLAT_TIMING_DIR)/$$mode.$$corner.log || tail -n 5 $(FLAT_TIMING_DIR)/$$mode.$$corner.log; \
 	  done; \
 	done; \
-	if grep -q '^flat_timing ' signoff/pending; then \
+	if grep -q '^$(FLAT_TIMING_KEY) ' signoff/pending; then \
 	  if [ $$status -ne 0 ]; then echo "PENDING flat timing: listed in signoff/pending"; exit 0; fi; \
-	  echo "FAIL flat timing: signoff/pending lists flat_timing, which passes"; exit 1; \
+	  echo "FAIL flat timing: signoff/pending lists $(FLAT_TIMING_KEY), which passes"; exit 1; \
 	fi; \
 	exit $$status
