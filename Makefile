@@ -69,7 +69,7 @@ early-top: $(EARLY_TOP)
 # whose prerequisite step failed is not run and counts as failed, and no step runs past the budget.
 CI_STEPS = mutants-top synth-part layout-part synth-top layout-top flow-gate-part equiv-part early-part \
   flow-gate-top equiv-top early-top floorplan-check bench-top bench-part mutants-part xcheck scan-shift \
-  clock-report flat-timing vt-share
+  clock-report flat-timing vt-share enable-check eco-part eco-top
 CI_BUDGET = 7200
 ci_after_layout-part = synth-part
 ci_after_layout-top = synth-top layout-part
@@ -83,6 +83,8 @@ ci_after_floorplan-check = layout-part layout-top
 ci_after_scan-shift = layout-part layout-top floorplan-check
 ci_after_clock-report = layout-part layout-top
 ci_after_flat-timing = layout-part layout-top
+ci_after_eco-part = layout-part
+ci_after_eco-top = layout-top eco-part
 ci_after_vt-share = layout-part layout-top
 
 ci:
@@ -95,6 +97,7 @@ ci:
 	  if [ "$$(cat build/ci/$$step.result)" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	echo "not in CI: the whole sign-off runs of both revisions, the own checks on revision B and the pictures (make signoff)"; \
 	[ $$failed -eq 0 ]
 
 $(foreach step,$(CI_STEPS),$(eval build/ci/$(step).result: $(ci_after_$(step):%=build/ci/%.result)))
@@ -137,10 +140,36 @@ vt-share:
 	python3 scripts/vt_share.py build/mfib_part/final.def
 	python3 scripts/vt_share.py build/mfib/final.def
 
-# Whole sign-off: every level is built, or kept where its inputs' content is unchanged, and the
-# partition is judged ahead of the top on the same files, since the top's run needs its pass. A
-# failing run does not stop the next one; the target fails at the end. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# The own checks of revision B read its ECO layouts at its period and build none of them. The
+# floorplan is frozen, so its chains are traced against the chain plan of revision A.
+OWN_CHECKS_B_DIR ?= build
+CHAIN_PLAN_PART ?= build/mfib_part/floorplan.json
+CHAIN_PLAN_TOP ?= build/mfib/floorplan.json
+.PHONY: own-checks-b vt-share-b clock-report-b flat-timing-b scan-shift-b xcheck-netlist-b
+own-checks-b: vt-share-b clock-report-b flat-timing-b scan-shift-b xcheck-netlist-b
+
+vt-share-b:
+	python3 scripts/vt_share.py $(ECO_PART_BUILD)/final.def
+	python3 scripts/vt_share.py $(ECO_TOP_BUILD)/final.def
+
+clock-report-b flat-timing-b:
+	$(MAKE) --no-print-directory $(@:-b=) CLOCK_PART_RESULTS=$(mfib_part_ECO_RESULTS) CLOCK_TOP_RESULTS=$(mfib_ECO_RESULTS) \
+	  CLOCK_PERIOD=$(ECO_PERIOD) CLOCK_REPORT_DIR=$(OWN_CHECKS_B_DIR)/clock_b FLAT_TIMING_DIR=$(OWN_CHECKS_B_DIR)/flat_b \
+	  FLAT_TIMING_KEY=flat_timing_b
+
+scan-shift-b:
+	python3 scripts/scan_shift.py --part-netlist $(mfib_part_ECO_RESULTS)/6_final.v --top-netlist $(mfib_ECO_RESULTS)/6_final.v \
+	  --part-plan $(CHAIN_PLAN_PART) --part-def $(ECO_PART_BUILD)/final.def \
+	  --top-plan $(CHAIN_PLAN_TOP) --top-def $(ECO_TOP_BUILD)/final.def --work $(OWN_CHECKS_B_DIR)/checks/scan_b
+
+xcheck-netlist-b:
+	python3 scripts/xcheck.py --netlist --part-netlist $(mfib_part_ECO_RESULTS)/6_final.v \
+	  --top-netlist $(mfib_ECO_RESULTS)/6_final.v --work $(OWN_CHECKS_B_DIR)/checks/xcheck_b
+
+# Whole sign-off of both revisions: every level is built, or kept where its inputs' content is
+# unchanged, and each partition is judged ahead of its top on the same files, since the top's run
+# needs its pass. Revision B is the ECO of revision A's routed layouts. A failing run does not
+# stop the next one; the target fails at the end. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) all part-views pictures
@@ -148,4 +177,8 @@ signoff:
 	$(SIGNOFF) signoff/mfib_part.toml $(SIGNOFF_FLAGS) --out build/signoff/mfib_part || status=1; \
 	$(SIGNOFF) signoff/mfib.toml $(SIGNOFF_FLAGS) --out build/signoff/mfib || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-part eco-top || status=1; \
+	$(SIGNOFF) signoff/mfib_part_b.toml $(SIGNOFF_FLAGS) --out build/signoff/mfib_part_b || status=1; \
+	$(SIGNOFF) signoff/mfib_b.toml $(SIGNOFF_FLAGS) --out build/signoff/mfib_b || status=1; \
+	$(MAKE) own-checks-b || status=1; \
 	exit $$status

@@ -7,7 +7,8 @@ set ::required {CORNER LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DES
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # functional clock through the mux, without derates, so the figures are nominal
-create_clock -name clk -period 769.23 [get_ports clk]
+set period [expr { [info exists ::env(PERIOD)] ? $::env(PERIOD) : 769.23 }]
+create_clock -name clk -period $period [get_ports clk]
 set_driving_cell -lib_cell $::env(DRIVER) -pin Y [get_ports clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_clk]
