@@ -11,6 +11,7 @@ CLOCK_TOP_RESULTS ?= $(mfib_RESULTS)
 CLOCK_REPORT_DIR ?= build/clock
 FLAT_TIMING_DIR ?= build/flat
 FLAT_TIMING_KEY ?= flat_timing
+CLOCK_REPORT_KEY ?= clock_tree
 CLOCK_PERIOD ?=
 clock_period_env = $(if $(CLOCK_PERIOD),PERIOD=$(CLOCK_PERIOD) )
 
@@ -29,6 +30,13 @@ clock-report: scripts/clock_tree_report.tcl
 	    $(LAYPNR) -exit -threads $(LAYOUT_THREADS) scripts/clock_tree_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(corner|$$corner|PASS|FAIL)" $(CLOCK_REPORT_DIR)/$$corner.log || tail -n 5 $(CLOCK_REPORT_DIR)/$$corner.log; \
 	done; \
+	if grep -q '^$(CLOCK_REPORT_KEY) ' signoff/pending; then \
+	  for corner in $(CLOCK_CORNERS); do \
+	    grep -qE "^(PASS|FAIL) clock tree: $$corner" $(CLOCK_REPORT_DIR)/$$corner.log || { echo "FAIL clock tree: no verdict at $$corner"; exit 1; }; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "PENDING clock tree: listed in signoff/pending"; exit 0; fi; \
+	  echo "FAIL clock tree: signoff/pending lists $(CLOCK_REPORT_KEY), which passes"; exit 1; \
+	fi; \
 	exit $$status
 
 # flat timing of both final layouts, one session a mode and corner
