@@ -6,14 +6,35 @@ proc fail { message } {
 set ::required {CORNER MODE SDC LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN}
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# the mode's own constraints, after the tree, with the partitions' registers in the mean arrival
+# Parasitics come first: the port delays count from the register that arrives nearest the mean
+# clock arrival, and read before the wires that register was picked from an unwired tree.
+read_flat_parasitics $partitions
+
+# The mode's own constraints, after the tree. The port budgets count from the mean clock arrival
+# at the top's own registers, as the specification defines them and as sign-off times the top, so
+# the partitions' registers are kept out of that mean while the constraints are read.
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set ::clock_tree_built 1
 if { [info exists ::env(PERIOD)] } {
   set ::clk_period $::env(PERIOD)
 }
-if { [catch { read_sdc $::env(SDC) } message] } {
+set ::partition_prefixes [lmap partition $partitions { string cat [get_full_name $partition] / }]
+rename all_registers all_registers_flat
+proc all_registers { args } {
+  set own {}
+  foreach object [all_registers_flat {*}$args] {
+    set name [get_full_name $object]
+    if { [lsearch -exact [lmap prefix $::partition_prefixes { string match "$prefix*" $name }] 1] < 0 } {
+      lappend own $object
+    }
+  }
+  return $own
+}
+set read [catch { read_sdc $::env(SDC) } message]
+rename all_registers {}
+rename all_registers_flat all_registers
+if { $read } {
   fail "constraints: $message"
 }
 
@@ -31,7 +52,6 @@ if { [info exists ::env(PERIOD)] } {
 }
 
 set_propagated_clock [all_clocks]
-read_flat_parasitics $partitions
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
