@@ -155,7 +155,7 @@ vt-share-b:
 clock-report-b flat-timing-b:
 	$(MAKE) --no-print-directory $(@:-b=) CLOCK_PART_RESULTS=$(mfib_part_ECO_RESULTS) CLOCK_TOP_RESULTS=$(mfib_ECO_RESULTS) \
 	  CLOCK_PERIOD=$(ECO_PERIOD) CLOCK_REPORT_DIR=$(OWN_CHECKS_B_DIR)/clock_b FLAT_TIMING_DIR=$(OWN_CHECKS_B_DIR)/flat_b \
-	  FLAT_TIMING_KEY=flat_timing_b
+	  FLAT_TIMING_KEY=flat_timing_b CLOCK_REPORT_KEY=clock_tree_b
 
 scan-shift-b:
 	python3 scripts/scan_shift.py --part-netlist $(mfib_part_ECO_RESULTS)/6_final.v --top-netlist $(mfib_ECO_RESULTS)/6_final.v \

@@ -15,5 +15,6 @@ set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
 set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
 
 # The reset pin also gets a delay here, so that the synchronizer's first stage counts as a timed
-# endpoint in layout; its bound stays the functional constraints' set_max_delay.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
+# endpoint in layout; its bound stays the functional constraints' set_max_delay. The delay is taken
+# from the clock's edge, not from a register's clock arrival, which would eat 650 ps of that bound.
+set_input_delay -clock clk -max 0 [get_ports rst_n]

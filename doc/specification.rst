@@ -191,16 +191,16 @@ Region              Size                    Contents
 =================== ======================= =========================================================
 west strip          the width west of the   request register and decoder, the clock mux at the
                     partitions              southwest corner of the spine
-spine               139.6 um high           ``cmd_`` distribution, overflow table in its eastern
+spine               144.7 um high           ``cmd_`` distribution, overflow table in its eastern
                                             half, delay line, OR of the read buses, clock trunk
-partition columns   2 x 273.9 um, 11.7 um   four partitions of 273.9 x 108.0 um
+partition columns   2 x 273.9 um, 11.7 um   four partitions of 273.9 x 105.8 um
                     apart
 east region         the width east of the   merge, the four result macros, RPF check and response
                     partitions              register
 =================== ======================= =========================================================
 
 The partitions came out flat and wide (see Partition layout), so a die of 2:1 leaves the
-spine 139.6 um high, where its wires need about 35 um. The outline requirement of about 2:1
+spine 144.7 um high, where its wires need about 35 um. The outline requirement of about 2:1
 was kept; a 40 um spine would give about 2.8:1. The spine's spare rows hold the top's
 repeaters and hold buffers.
 
@@ -229,10 +229,16 @@ in the region next to the pin edge. Macros keep a 2 um halo, and every channel t
 cells is at least 14 um wide, since shorter rows beside a macro get no taps.
 
 Utilization counts standard cells (no fill, decap or tap) over the core less the macros
-and their halos (11,821 um\ :sup:`2`). The outline was sized for 62% in the routed layout;
-the routed layout reached 64.9%, because hold buffers grew the cell area more than the
-estimate allowed. It differs from the sign-off placement figure, which counts taps and
-macros too.
+and their halos (11,230 um\ :sup:`2`). The outline is sized for 62% in the routed layout,
+from the scan netlist's cell area grown by 8% for the clock tree, repair and hold buffers, as
+measured at the routed partition, and its height is set in steps of two rows so that the
+mirrored partitions keep the top's rail order. The routed layout reaches 62.6%. The figure
+differs from the sign-off placement figure, which counts taps and macros too.
+
+Hold is repaired with a margin of 6 ps, the amount by which flat timing reads hold inside a
+partition worse than the partition alone, and the routed wires' own misses are repaired on the
+routed database. Of the partition's 8,435 hold buffers, 6,488 stand between a scan flop's
+output and the next flop's scan input, where the capture clock arrives later than the launch.
 
 Pins
 ~~~~
@@ -284,10 +290,39 @@ skew among the top's own registers             50 ps
 
 The farthest sink of a partition is 250 um from its clock pin. Port budgets count from the
 mean clock arrival at a level's registers, so the registers at each level's ports are
-balanced to that mean. The bucket macros and their data register hang on one branch.
+balanced to that mean. The bucket macros are taken off the tree while it is built and then
+each gets a buffer of its own, fed from the net that feeds the nearest register leaf, so that
+they arrive with the registers.
+
+The partition's tree is built of LVT buffers, like its data paths, so that clock and data
+track from SS to FF; SLVT clock buffers there cost about 2,500 more hold buffers. At the top
+the trunk, the partitions' taps and the sink groups' trees are SLVT, which takes the top's
+latest register from 641.5 to 629.5 ps at SS. The top balances each partition tap and sink
+group to the mean arrival at its own registers at SS. The measured figures stand in the run
+records.
 
 Every register bank with an enable is clocked through the clock gate wrapper, whose test
 enable is ``scan_en``. In shift mode ``scan_clk`` takes the same tree.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+========================================== ============ ==============================================
+Exception                                  Constraints  Reason
+========================================== ============ ==============================================
+``rst_n``: max delay of one period, no     func, layout the synchronizer takes the pin at any time
+hold check
+from ``scan_in``, to ``scan_out``, to      func         with ``scan_en`` at 0 no scan input or SI pin
+every SI pin: false paths                               reaches a register or output; the equivalence
+                                                        run of each level's final netlist against its
+                                                        RTL, with ``scan_en`` held at 0, proves it
+``scan_en``: setup over 13 periods, hold   top layout   ``scan_en`` switches only in shift mode, where
+over 12                                                 every register runs on the 10 ns ``scan_clk``
+========================================== ============ ==============================================
+
+The layout constraints keep the scan-only paths timed at ``clk``, so that shift paths get
+hold repair with the functional ones, and give ``scan_en`` a quarter of the period, both
+early and late, so that its tree and pins are timed without hold buffers on it.
 
 Test
 ----
@@ -436,10 +471,10 @@ left for cells, or 9,100 um\ :sup:`2` of cells at 62%.
 =========================================== ======================================================
 Figure                                      Value
 =========================================== ======================================================
-partition, synthesized cells                28,311 (9,366 flip-flops, 85 clock gates)
-top's own logic, synthesized cells          17,812 (7,042 flip-flops, 50 clock gates)
+partition, synthesized cells                28,291 (9,365 flip-flops, 85 clock gates)
+top's own logic, synthesized cells          17,818 (7,042 flip-flops, 50 clock gates)
 ``ENTRIES_PER_BUCKET``                      16, the top of its range
-partition outline                           273.9 x 108.0 um (29,580 um\ :sup:`2`)
+partition outline                           273.888 x 105.840 um (28,988 um\ :sup:`2`)
 die                                         715.8 x 358.6 um (2.0:1)
 =========================================== ======================================================
 
@@ -452,7 +487,9 @@ macro placement, the pins and the clock tree cells are frozen. An ECO may resize
 swap their threshold voltage, buffer, and add or move cells, up to 3% of the instances of
 each level in total. Each round is proved equivalent to the frozen netlist and signed off
 again. Both revisions keep the same locked limits, the port delays at the same shares of
-the period and the setup uncertainty of 23.1 ps. LVT cells are unrestricted, and SLVT
+the period and the setup uncertainty of 23.08 ps, which the locked limits ask for at both
+periods: at 740.7 ps that is 0.86 ps more than 3% of the period (22.22 ps). LVT cells are
+unrestricted, and SLVT
 cells stay at no more than 32% of the cells of every level. Both databases are delivered.
 
 Verification

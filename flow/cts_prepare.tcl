@@ -148,7 +148,7 @@ foreach iterm $partition_clocks {
   set y [expr { $y < $::centre_y ? $y + 3.0 : $y - 3.0 }]
   set name "clock_[[$iterm getInst] getName]"
   $iterm disconnect
-  $iterm connect [clock_buffer $name BUFx12_ASAP7_75t_L $x $y [trunk_tap $x]]
+  $iterm connect [clock_buffer $name BUFx12_ASAP7_75t_SL $x $y [trunk_tap $x]]
   lappend ::clock_taps [list $name partition [$iterm getInst]]
 }
 
@@ -156,7 +156,7 @@ foreach iterm $partition_clocks {
 dict for { group sinks } $groups {
   lassign [dict get $taps $group] x y
   set name "clock_$group"
-  set net [clock_buffer $name BUFx16f_ASAP7_75t_L $x $y [trunk_tap $x]]
+  set net [clock_buffer $name BUFx16f_ASAP7_75t_SL $x $y [trunk_tap $x]]
   foreach sink $sinks {
     set iterm [lindex $sink 0]
     $iterm disconnect

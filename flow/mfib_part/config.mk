@@ -45,10 +45,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# The tree's skew is bounded to 40 ps of the partition's 50 ps share, since the tree builder would
-# otherwise spend skew on setup, and each ps of it between two neighbours on a scan chain costs
-# hold buffers. The bucket macros are hung on the tree afterwards.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
 # Flat timing reads hold inside a partition up to 6 ps worse than the partition alone. The routed
 # wires' own misses are repaired on the routed database.
 export HOLD_SLACK_MARGIN = 6
