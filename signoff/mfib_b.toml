@@ -56,6 +56,13 @@ modes = ["func"]
 reason = "the reset pin is asynchronous and enters through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func"]
+reason = "with scan_en held at 0 a scan input reaches no register of a partition; the functional constraints set false paths from these ports, and the equivalence runs of both levels' final netlists against their RTL with scan_en at 0 prove it"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before the clocks start and held for the whole test"
