@@ -1,6 +1,6 @@
 # timing ECO of revision B, on copies of the routed revision A layouts
 ECO_PERIOD = 740.7
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
 ECO_LAYER_LENGTH ?= 20

@@ -155,6 +155,10 @@ proc setup_repair { moves share } {
   restore_cells [misfits]
 }
 
+# Cell area counts for little in an ECO of a few hundred cells, so the repair may spend more of it on
+# each picosecond than in the layout; at its own price it stopped 1.7 ps short at the partition.
+set_opt_config -area_per_period 20
+
 # setup at the slow corner
 # Threshold swaps and sizes go first, and buffers only where they fall short. A pass that breaks
 # the change budget or the SLVT cap is taken back and tried on fewer failing ends.

@@ -4,3 +4,4 @@ include tools/gate.mk
 include tools/clock.mk
 include tools/eqcheck.mk
 -include tools/eco.mk
+-include tools/handoff.mk
