@@ -1,32 +1,230 @@
 Crossbill-MFIB integration notes
 ================================
 
-Crossbill-MFIB (``mfib``) is delivered as a hard block of about 640 x 330 um, one for each
+Crossbill-MFIB (``mfib``) is delivered as a hard block of 715.824 x 358.560 um, one for each
 ingress pipeline. Its west edge abuts the parser and its east edge faces the replication
-engine across a channel. Revision A runs at 1.30 GHz for the first stepping and revision B
-at 1.35 GHz for the second. Both have the same outline, pins, latency and function, which
-*Crossbill-MFIB interface* specifies.
+engine across a channel. Revision A runs at 1.30 GHz (769.23 ps) in the first stepping and
+revision B at 1.35 GHz (740.7 ps) in the second. Both have the same outline, pins, latency
+and function, which *Crossbill-MFIB interface* specifies. The block contains four copies of
+the hardened search partition ``mfib_part``, which is delivered with views of its own,
+since the top's netlist and abstracts refer to it.
 
-Views
------
+Hand-off views
+--------------
 
-=========== ========================================================= =========================
-View        Contents                                                  One for each
-=========== ========================================================= =========================
-GDS         the block with its four partitions merged                 revision
-LEF         outline, pins and obstructions                            (same in both revisions)
-Liberty     timing and power at SS (0.63 V, 100 C), TT and FF          revision and corner
-netlist     Verilog of the top, with the partitions and macros as     revision
-            cells
-SPEF        extracted parasitics of the top                           revision and corner
-SDC         constraints of the modes ``func`` and ``shift``           revision
-pin order   edge, layer and position of every pin                     (same in both revisions)
-=========== ========================================================= =========================
+``make handoff`` writes the views of both revisions and both levels into
+``build/handoff/REV/LEVEL``, where ``REV`` is ``a`` or ``b`` and ``LEVEL`` is ``mfib`` or
+``mfib_part``. It reads the final layouts and the partition's views that the layout and ECO
+rules have built, and builds none of them. A missing input stops it with an error. The whole
+target takes under two minutes, and it lists every file with its size at the end.
 
-The partition (``mfib_part``) is delivered with its own GDS, LEF, Liberty, netlist and
-SPEF, since the top's views refer to it. The 44 SRAM macros are the kit's
-``fakeram7_64x256`` and ``fakeram7_2048x39``, which have no layout, so the GDS holds them
-as empty cells. Figures that rest on their typical-only timing view are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Contents
+     - Made from
+   * - ``LEVEL.gds``
+     - layout; the top holds the partition's layout of the same revision, merged
+     - the layout's final GDS, copied
+   * - ``LEVEL.lef``
+     - abstract: outline, signal pins, supply straps, obstructions
+     - top: the final database, by ``write_abstract_lef -bloat_occupied_layers``;
+       partition: the flow's own view
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - top: the final database, one session a corner (see below); partition: the flow's own
+       views
+   * - ``LEVEL.v``
+     - final netlist, with the partitions and macros as cells
+     - the flow's ``6_final.v``, copied
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets, for every corner
+     - the flow's final extraction, copied
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, the files to read
+     - written by the target: the revision's period (functional mode), then the committed
+       file
+   * - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
+     - the committed constraints, unchanged
+     - ``constraints/``, copied
+   * - ``LEVEL_pins.txt``
+     - pin order
+     - ``scripts/pin_order.py``, from the final DEF
+   * - ``abstracts/mfib_part.lef``, ``abstracts/mfib_part_CORNER.lib`` (top only)
+     - timing abstracts of the partitions
+     - the partition's LEF and Liberty views of the same revision, copied
+
+The GDS holds the 44 SRAM macros (``fakeram7_64x256`` and ``fakeram7_2048x39``) as empty
+cells, because the kit gives them no layout. Their timing comes from a typical-only view
+with a 10% derate, so figures that rest on it are estimates.
+
+Revisions
+~~~~~~~~~
+
+Revision B is revision A after timing ECO rounds on its routed databases. The ECO changed
+no instance of the top, so several of the top's views are the same file in both revisions.
+
+=============================================== ==========================================
+View                                            Revision B against revision A
+=============================================== ==========================================
+top LEF, netlist and SPEF                       the same bytes
+pin order of both levels, partition LEF         the same bytes
+top GDS                                         differs in the merged partition
+top Liberty                                     written at 740.7 ps over the partition's
+                                                revision B views
+partition GDS, netlist, SPEF and Liberty        differ by the ECO's cells; Liberty written
+                                                at 740.7 ps
+=============================================== ==========================================
+
+The first stepping uses the revision A views and the second the revision B views.
+
+Liberty views
+~~~~~~~~~~~~~
+
+The top's views are written as the flow writes the partition's, in one session a corner
+(``flow/handoff_views.tcl``). A session reads the corner's cell libraries, the
+result macro's view and the partition's view of the same revision and corner, the final
+database, and the layout constraints ``constraints/mfib_flow.sdc`` at the revision's
+period. ``set_driving_cell`` does nothing while the constraints are read, so the views hold
+no port driver. The session extracts the routed wires with the kit's rules, propagates the
+clock with no source latency and writes the view with ``write_timing_model``. The layout
+constraints time the scan ports and ``scan_en`` at ``clk``, so these pins carry arcs too.
+The views hold timing only, no power.
+
+Every view has the arcs of the table below, which the timer reads back from the written file
+and compares with the ports of the layout (``flow/handoff_check.tcl``).
+
+================================== ============================================ ====== =========
+Pins                               Arcs from ``clk``                            mfib   mfib_part
+================================== ============================================ ====== =========
+``clk``                            width, period, min and max clock tree path   1      1
+inputs other than those below      setup and hold                               235    185
+``rst_n`` of the top               setup only, since the reset has no hold      1
+                                   check
+``scan_clk``                       none, since the layout constraints hold it   1
+                                   at 0
+outputs other than those below     clock-to-output                              231    193
+``rsp_data[191:190]``              none, since tie cells drive them low         2
+================================== ============================================ ====== =========
+
+``test_mode`` is among the top's timed inputs, because it selects the clock mux. Its checks
+are the mux's clock gating checks, which a static pin meets.
+
+Each view was also timed in a netlist of one instance of it and compared with the layout it
+came from. Both were timed with ``clk`` at the pin and propagated, 5% OCV, 10 fF on every
+output and no clock uncertainty. The bus ports got their budgets (``req_`` 45% in,
+``rsp_`` 50% out, ``cmd_`` and ``rtn_`` 65%) counted from the mean clock arrival at the
+level's registers in the layout, and hold was timed with no delay outside. That mean is
+559.7 ps at SS, 442.9 ps at TT and 381.2 ps at FF for the top in both revisions, and 260.8
+ps (revision A) and 260.9 ps (revision B) at SS for the partition. The worst slacks at SS,
+in ps, were these:
+
+============ ======== ================= ================= ================= ================= ==========
+Level        Revision Inputs, setup     Inputs, hold      Outputs, setup    Outputs, hold     Largest
+                      (layout / view)   (layout / view)   (layout / view)   (layout / view)   difference
+============ ======== ================= ================= ================= ================= ==========
+mfib         A        168.37 / 168.36   62.17 / 62.18     90.13 / 88.98     98.87 / 98.56     1.15
+mfib         B        152.67 / 152.67   62.17 / 62.18     75.87 / 74.71     98.87 / 98.56     1.16
+mfib_part    A        77.07 / 77.07     20.38 / 20.39     45.40 / 45.33     89.21 / 89.00     0.21
+mfib_part    B        67.01 / 67.01     20.49 / 20.49     39.44 / 39.60     89.18 / 88.96     0.22
+============ ======== ================= ================= ================= ================= ==========
+
+At TT and FF the largest difference is 0.83 ps for the top and 0.08 ps for the partition.
+``make handoff`` repeats this comparison for every view and fails on a difference over 2 ps.
+
+The views' setup and hold checks already contain the OCV derate, but their clock-to-output
+arcs do not. The chip must therefore time the block with 5% OCV on cell delays, as the
+block's own constraints do. Without it, the top's outputs of revision B read 39.6 ps too
+optimistic for setup at SS (115.44 ps against 75.87 ps).
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules (``rcx_patterns.rules``) hold one RC model. The extractor's
+corner options have no effect, and ``define_process_corner`` can choose only that model.
+One SPEF for each level and revision therefore serves SS, TT and FF, and the corners differ
+only in the cell libraries. Three copies named by corner would suggest otherwise, so none
+are made.
+
+The SPEF is the flow's own extraction. On the revision A layouts it holds more capacitance
+than the sign-off run's extraction of the same layout with the same rules, so it is the
+more pessimistic of the two:
+
+========= ======== ================= =================== =========================
+Level     Nets     Flow's SPEF       Sign-off extraction Per net, median
+========= ======== ================= =================== =========================
+mfib_part 47,902   150.98 pF         142.44 pF           7.2% more
+mfib      33,582   75.99 pF          70.74 pF            8.4% more
+========= ======== ================= =================== =========================
+
+The top's SPEF holds the top's nets only. The partitions' nets are in ``mfib_part.spef``,
+once for all four instances.
+
+Constraints
+~~~~~~~~~~~
+
+The file to read for each mode is a short wrapper beside the committed constraints. In
+functional mode it sets ``::clk_period`` to the revision's period (769.23 ps or 740.7 ps)
+and then sources ``constraints/LEVEL_func.sdc``, which takes its period from that variable.
+Shift mode has its own 10 ns ``scan_clk`` at every revision, so its wrapper only sources
+``constraints/LEVEL_shift.sdc``.
+
+The constraints source ``/opt/signoff/sdc.tcl`` for the procedure ``at_mean_arrival``,
+which places the port delays on the register nearest the mean clock arrival at the level's
+registers once ``::clock_tree_built`` is set, and at the clock edge before that. A timer
+outside this flow needs that file or a procedure of the same name. The functional
+constraints drive every input from a ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
+
+Pin order
+~~~~~~~~~
+
+The pin order file lists every signal pin, one a line, with its edge, its order along the
+edge, its direction, its layer and the position of its centre in um. Order counts from the
+west end of the south and north edges and from the south end of the west and east edges.
+The supply pins are straps over the die and are not listed (see Supplies).
+
+========= ===================================== ======================================
+Level     Edge and count                        Layers
+========= ===================================== ======================================
+mfib      west 193, south 85, east 193          M4 on the west and east edges, M5 on
+                                                the south edge
+mfib_part north 379 (the pin edge)              M5
+========= ===================================== ======================================
+
+The partition's file is in the partition's own frame. The two northern partitions are
+mirrored about the x axis in the top, and their pin edges face the spine.
+
+Checks
+~~~~~~
+
+Every view is checked as it is written, and a failed check fails the target and removes
+the file.
+
+=============================== ===========================================================
+View                            Check
+=============================== ===========================================================
+pin order                       read back against the final DEF; revision B's is the same
+                                file as revision A's
+GDS                             the same bytes as the layout's; one top cell named after the
+                                level, with the DEF's die as its outline and a label on
+                                every pin's shape; at the top, the merged ``mfib_part`` holds
+                                the same cells as the revision's partition GDS
+LEF                             size and every pin's layer, place and direction as in the
+                                pin order
+Liberty                         read back by the timer: nominal voltage of its corner, the
+                                layout's ports and the arcs of the table above; then timed
+                                against the layout, within 2 ps
+netlist                         the same bytes as the flow's; the module's ports are the
+                                pins of the pin order
+SPEF                            the same bytes as the flow's; ``*DESIGN`` and ``*PORTS``
+                                match the level and the pin order
+constraints                     read by the timer on the final netlist with the SS
+                                libraries; a warning while they are read (an object that
+                                is not found, an exception that does nothing) fails
+partition abstracts of the top  the same bytes as the partition's views
+=============================== ===========================================================
 
 Pins
 ----
@@ -40,20 +238,49 @@ south     ``clk`` and ``scan_clk`` at the west end, then ``rst_n``,        M5
           ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ========= ================================================================ =====
 
-The pin order file is written by the flow from the routed layout and gives the exact
-position of every pin. The neighbours' facing pins should follow it, so that the request
-and response buses cross the boundary without turning.
+The pin order file gives the exact position of every pin. The neighbours' facing pins
+should follow it, so that the request and response buses cross the boundary without
+turning. The top's LEF declares no symmetry, so the block is placed in its own orientation,
+with the clock at the southwest corner.
 
 Clock
 -----
 
-``clk`` enters at the southwest corner. At SS the insertion delay from the pin to every
-register and macro clock pin in the hierarchy is at most 640 ps, and the skew among them
-at most 120 ps. The figures measured on the routed layout are kept in the table of runs.
-The block's port budgets count from the mean clock arrival at its registers, so the chip's
-clock spine should balance the parser's and the replication engine's registers to that
-mean. ``scan_clk`` is a 100 MHz shift clock on its own pin, asynchronous to ``clk`` and
-used only in shift mode.
+``clk`` enters at the southwest corner, at x = 4.332 um on the south edge, with
+``scan_clk`` beside it at x = 5.292 um. A clock mux there, selected by ``test_mode``, drives
+one tree to every register and macro of the top and, through the partitions' clock pins, of
+the partitions. The block's port budgets count from the mean clock arrival at the top's own
+registers, so the chip's clock spine must clock the parser's and the replication engine's
+port registers that much after the edge at ``clk``. This is the insertion delay that the
+chip balances against.
+
+The flat clock report of the revision A layouts (``make clock-report``) drives ``clk``
+from a ``BUFx4_ASAP7_75t_L`` and reads the flow's parasitics of both levels. It gives these
+arrivals after the edge at the pin:
+
+============================================ ========== ========== ==========
+Figure                                       SS         FF         Limit
+============================================ ========== ========== ==========
+mean arrival at the top's own registers      597.6 ps   400.3 ps
+latest sink in the hierarchy                 641.8 ps   420.9 ps   640 ps
+earliest sink in the hierarchy               564.0 ps   348.6 ps
+skew over every register and macro pin       77.8 ps    72.3 ps    120 ps
+============================================ ========== ========== ==========
+
+The latest sink at SS is 1.8 ps over the specification's limit of 640 ps. The miss is
+listed as open, with the layouts tried, in the run record *Revision A closure*, section
+Clock tree. The flat report was not run on the revision B layouts. The ECO froze the clock
+tree cells, and the top's view of revision B gives a max clock tree path 1.6 ps shorter than
+revision A's at SS.
+
+The Liberty views give the insertion for the chip's own clock driver, as a function of the
+slew at ``clk``. For a rising edge of zero slew at SS, the top's max clock tree path is
+620.6 ps in revision A and 619.0 ps in revision B, and its min clock tree path 509.2 ps and
+509.8 ps. With an ideal edge at the pin, the mean arrival at the top's own registers is
+559.7 ps at SS, as the view's comparison above measured.
+
+``scan_clk`` is a 100 MHz shift clock on its own pin, asynchronous to ``clk`` and used only
+in shift mode, where it takes the same tree.
 
 Port timing
 -----------
@@ -66,22 +293,79 @@ Bus                          Delay        Share 1.30 GHz    1.35 GHz
 ============================ ============ ===== =========== ===========
 
 The delays are the time that the parser and the path to the replication engine may take
-outside the block. They are shares of the clock period in force, so revision B keeps them.
-Both buses are registered at the pins. The SDC drives inputs from a ``BUFx4_ASAP7_75t_L``
-and loads outputs with 10 fF, and it checks hold with no delay outside the block.
+outside the block, counted from the mean clock arrival above. They are shares of the clock
+period in force, so revision B keeps them. Both buses are registered at the pins. Hold is
+checked with no delay outside the block.
 
-Reset and test mode
--------------------
+Reset
+-----
 
 ``rst_n`` is asynchronous at the pin and synchronized inside. It must be held low for at
-least 8 cycles with ``clk`` running. The Reset section of the interface specification
-gives the edges at which the block stops and starts answering.
+least 8 cycles of ``clk``, with ``clk`` running. Requests captured in the first three
+cycles after it rises are discarded, and those of the next 80 cycles are answered with the
+not-ready error while each partition clears its buckets. The Reset section of
+*Crossbill-MFIB interface* gives the exact edges.
 
-``test_mode`` and ``scan_en`` are held low in functional operation. For scan shift both
-are raised and ``scan_clk`` runs. The 40 chains are on ``scan_in`` and ``scan_out``, and a
-chain with an odd number of flops returns its data inverted. To leave shift mode,
-``scan_en`` and ``test_mode`` are lowered and then a reset is applied. Shift leaves every
-table undefined, so software writes the tables again afterwards.
+Test
+----
+
+The design has full scan, with 40 chains on ``scan_in`` and ``scan_out``. The test pins
+stand on the south edge.
+
+============= ========================= ==============================================
+Pin           Functional operation      Scan shift
+============= ========================= ==============================================
+``test_mode`` low, static               high: selects ``scan_clk`` onto the clock tree
+                                        and holds the internal reset inactive
+``scan_en``   low                       high: every scan flop takes its scan input and
+                                        every clock gate is open
+``scan_clk``  held low                  100 MHz, asynchronous to ``clk``
+``clk``       running                   held low
+``scan_in``   no effect                 chain inputs
+``scan_out``  no meaning                chain outputs
+============= ========================= ==============================================
+
+In shift mode the constraints give ``scan_in`` 45% and ``scan_out`` 50% of the 10 ns
+period outside the block. Each partition chain ends on one top flop next to its
+``scan_out`` pin. The kit's scan flops have an inverted output, so a chain with an odd
+number of flops returns its data inverted.
+
+======================== ====================== ================== ===========================
+Chains                   Ports                  Flops at the ports Inverted
+======================== ====================== ================== ===========================
+chain *k* of partition   ``[8p + k]``,          1,171 or 1,172     *k* = 0, 2 and 5
+*p* (32 chains)          *p* = 0 to 3,                             (1,171 flops)
+                         *k* = 0 to 7
+top's own (8 chains)     ``[39:32]``            876 or 877         35 and 39 (877 flops)
+======================== ====================== ================== ===========================
+
+The chain lengths are those that the floorplan check (``scripts/check_floorplan.py``)
+traces on the routed layouts, 1,170 or 1,171 flops in a partition chain and 876 or 877 in a
+top chain. A full load takes 1,172 shifts. To leave shift mode, ``scan_en`` and then
+``test_mode`` are lowered, and a reset follows with ``clk`` running. Shift leaves every table
+undefined, so software writes the tables again afterwards.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are M7 straps that run north-south over the whole die, 67 of each,
+0.544 um wide at a pitch of 10.8 um, with ``VSS`` 0.128 um west of ``VDD``. The chip's grid
+connects to them from above. The same straps land on the partitions' M6 supply pins, and
+the top's own cells have M1 and M2 rails and M5 and M6 straps beneath them
+(``flow/mfib/pdn.tcl``).
+
+The specification allows a static drop of 3% of each rail, measured from these pins. Since
+the drops of the two levels add, it is shared out as below. The drop of the chip's grid
+down to the pins is outside this allowance.
+
+=============== =============== ====================================================
+Level           Static drop     IR analysis takes
+=============== =============== ====================================================
+partition       2%              4 mW for each of its ten ``fakeram7_64x256``
+top             1%              3 mW for each of its four ``fakeram7_2048x39``
+=============== =============== ====================================================
+
+The measured drops stand in the sign-off run records.
 
 Obligations of the neighbours
 -----------------------------
@@ -91,20 +375,4 @@ Obligations of the neighbours
 * The parser sends nothing in the first 8 cycles after ``rst_n`` rises.
 * Software writes a result word before the entry that points to it, because result words
   are not cleared by reset.
-
-Supplies
---------
-
-``VDD`` and ``VSS`` are on M7 straps that cover the die. The chip's grid connects to them
-from above. The block holds its static drop within 3% of each rail measured from these
-pins (2% inside a partition and 1% at the top), with each bucket macro taken at 4 mW and
-each result macro at 3 mW. The drop of the chip's grid down to the pins is outside that
-allowance.
-
-Revisions
----------
-
-Revision B is revision A after timing ECO rounds on its routed database. The LEF and the
-pin order file are the same. The GDS, netlist, SPEF and Liberty differ by the ECO cells,
-at most 3% of the instances of each level, and the Liberty views are timed at 1.35 GHz.
-The first stepping uses the revision A views and the second the revision B views.
+* ``test_mode`` and ``scan_en`` are held low in functional operation.
