@@ -21,6 +21,9 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-24  387fb00   mfib       routed, repair   -16.8      -31.8    +2.4     4        0     n/a       2026-12-24-top-clock-tree.rst
 2026-12-24  6d21726   mfib       routed, scan out -0.6       -0.6     +2.3     4        0     n/a       2026-12-24-top-signoff.rst
 2026-12-24  fa0c858   mfib       sign-off         +12.0      0        +1.4     4        0     n/a       2026-12-24-top-signoff.rst
+2026-12-24  ed262f3   mfib_part  routed           +10.2      0        +3.0     n/r      0     n/a       2026-12-24-revision-a-closure.rst
+2026-12-24  85dc845   mfib_part  sign-off, PASS   +7.1       0        +0.6     2,449    0     7,029     2026-12-24-revision-a-closure.rst
+2026-12-24  85dc845   mfib       routed           +23.5      0        +2.5     171      0     n/a       2026-12-24-revision-a-closure.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
@@ -31,6 +34,8 @@ The top's first routed row (49204d8) was read without extracted wires and with p
 views that missed their clock tree wires; read again with both, its setup was -160.7 ps and
 its hold -25.6 ps (see the clock tree record).
 
-Pictures: ``mfib_part_placed.png``, ``mfib_part_routed.png`` and ``mfib_placed.png`` were drawn
-from the layouts' DEF files by ``flow/placed_image.tcl`` (800 pixels wide for the partition).
+Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
+layouts of commit 85dc845 by unit, and ``mfib_part_congestion.png`` and
+``mfib_congestion.png`` their global routes' congestion (``make pictures``, by
+``scripts/layout_picture.py``).
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
