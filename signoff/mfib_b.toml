@@ -23,6 +23,10 @@ vars = { clk_period = "740.7" }
 name = "shift"
 sdc = ["constraints/mfib_shift.sdc"]
 
+# The workload's activity is taken at the revision's own period.
+[power]
+workload = "test=workload +period_ns=0.7407"
+
 [[goal]]
 figure = "period_ns"
 max = 0.74074
