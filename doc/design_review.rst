@@ -123,6 +123,24 @@ planned does not exist yet. The figures named here are those of the runs recorde
        rises.
      - The bench run reset_start sends requests in every cycle from the rise of
        ``rst_n``.
+   * - R13
+     - The partition's ``rtn_rd_valid`` output was left open at the top, which ORs the four
+       read buses and knows from its own pipeline when read data returns, so the register
+       behind it served nothing and its stuck-at-1 mutant survived.
+     - minor
+     - The port is removed; ``rtn_rd_data`` stays zero in every cycle that carries no read
+       data of the partition.
+     - The bench's read runs at the top, and the partition's reset X-check, which counts
+       the reads by their data.
+   * - R14
+     - In functional mode the kit's scan flops keep their SI setup and hold checks, whose
+       condition on SE case analysis does not use, so the top timed ``scan_in`` into the
+       partitions' first chain flops at ``clk`` and flat timing missed by 1.2 ps there.
+     - minor
+     - False paths in the functional constraints from the scan inputs, to the scan outputs
+       and to every SI pin, proved by the equivalence runs with ``scan_en`` at 0.
+     - Flat timing in both modes (``make flat-timing``) and the sign-off exceptions and
+       crossings checks.
 
 The reviews recomputed the following and found them sound: the field and port widths, the
 4,112 entries and 44 macros, write ordering through the idle slot, the tie and RPF rules,

@@ -36,9 +36,20 @@ File                                        working build    clean clone
 ``views/mfib_part.lef``                     e8a335df0a73e26d e8a335df0a73e26d
 =========================================== ================ ================
 
-The partition that was signed off (commit 85dc845) was built twice more, in the working
-build and in a separate folder, with the same ``final.gds`` (fc96f53aa382530a) and slow
-view (c00313056b471831).
+The layouts that were signed off were built again by CI's own run (``.ci/run``, 23 steps
+passed) on a clean clone of commit ac3f807, and came out the same, byte for byte:
+
+=========================================== ================ ================
+File                                        working build    CI's build
+=========================================== ================ ================
+``mfib_part/final.gds``                     fc96f53aa382530a fc96f53aa382530a
+``mfib_part/final.def``                     40d7290b9f7c2792 40d7290b9f7c2792
+``mfib_part/views/mfib_part_SS.lib``        c00313056b471831 c00313056b471831
+``mfib/final.gds``                          a62e8c06456ab007 a62e8c06456ab007
+``mfib/final.def``                          7dee15d54393d391 7dee15d54393d391
+``mfib_part_b/final.gds``                   8699c46cb67d2b14 8699c46cb67d2b14
+``mfib_b/final.gds``                        deced36f8c283e25 deced36f8c283e25
+=========================================== ================ ================
 
 Hold buffers and partition outline
 ----------------------------------
