@@ -42,11 +42,13 @@ $(1)_ECO_ENV = PLATFORM_DIR=$$(ASAP7) FASTROUTE_TCL=$$(ASAP7)/fastroute.tcl \
   ECO_FAST_LAYERS='$(10)' ECO_LAYER_LENGTH=$$(ECO_LAYER_LENGTH)
 
 # The finishing steps of the flow run in a folder of their own, on the last round's database
-# written as the filled one. The top takes the partition's revision B views and GDS.
+# written as the filled one. The top takes the partition's revision B views and GDS. Its list of
+# LEFs replaces the platform's, so it names the SLVT cells' LEF again: without it the GDS merge
+# placed every flipped SLVT cell one row off (33,568 cells that LVS found out of place).
 $(1)_ECO_ORFS = env -u MAKEFLAGS -u MAKELEVEL $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$(2)/orfs \
   OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(ECO_THREADS) SDC_FILE=$$(abspath $(5)) \
-  $$(if $(7),ADDITIONAL_LEFS='$$(ASAP7)/lef/$(6).lef $$(abspath $$(ECO_PART_VIEWS))/mfib_part.lef' \
+  $$(if $(7),ADDITIONAL_LEFS='$$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $$(ASAP7)/lef/$(6).lef $$(abspath $$(ECO_PART_VIEWS))/mfib_part.lef' \
     ADDITIONAL_LIBS='$$(ASAP7)/lib/NLDM/$(6).lib $$(abspath $(7))' \
     SLOW_LIB_FILES='$$$$(WC_NLDM_LIB_FILES) $$(ASAP7)/lib/NLDM/$(6).lib $$(abspath $(7))' \
     FAST_LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$(ASAP7)/lib/NLDM/$(6).lib $$(abspath $(8))' \
