@@ -259,8 +259,8 @@ partition pin edge, east end          ``rtn_`` outputs                          
 ========= =========================== ============================================ =====
 
 The ``cmd_`` pins face the west strip and the ``rtn_`` pins face the merge, so neither bus
-doubles back along the spine. The pin order file of each level is written from its final DEF with the hand-off views
-(``make handoff``).
+doubles back along the spine. The pin order file of each level is written from its final
+DEF with the hand-off views (``make handoff``).
 
 Routing layers
 ~~~~~~~~~~~~~~
