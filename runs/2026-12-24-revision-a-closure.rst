@@ -37,7 +37,7 @@ File                                        working build    clean clone
 =========================================== ================ ================
 
 The layouts that were signed off were built again by CI's own run (``.ci/run``, 23 steps
-passed) on a clean clone of commit ac3f807, and came out the same, byte for byte:
+passed) on a clean clone of commit ff9e71a, and came out the same, byte for byte:
 
 =========================================== ================ ================
 File                                        working build    CI's build
@@ -48,7 +48,7 @@ File                                        working build    CI's build
 ``mfib/final.gds``                          a62e8c06456ab007 a62e8c06456ab007
 ``mfib/final.def``                          7dee15d54393d391 7dee15d54393d391
 ``mfib_part_b/final.gds``                   8699c46cb67d2b14 8699c46cb67d2b14
-``mfib_b/final.gds``                        deced36f8c283e25 deced36f8c283e25
+``mfib_b/final.gds``                        f0a1c8c4fa0a748c f0a1c8c4fa0a748c
 =========================================== ================ ================
 
 Hold buffers and partition outline
