@@ -60,8 +60,32 @@ The top needed no change: the round found its setup met at 740.7 ps (+15.3 ps wi
 revision B partition views) and hold met at FF (+2.5 ps). Its revision B is the revision A
 layout with the revision B partition's views and GDS.
 
-Not done
+Sign-off
 --------
 
-The sign-off figures of revision B are in ``runs/signoff.csv`` once its whole runs are
-recorded; see the README for the verdicts.
+The partition's whole run (``build/signoff/mfib_part_b``, 4 jobs) gave SIGNOFF PASS with
+its [frozen] table holding logic, ports, pins, pin order, outline, clock tree and placement
+unchanged::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  slack        36 of 36 items passed
+  SIGNOFF PASS mfib_part_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +1.0 ps at SS, hold +0.6 ps (shift, FF), IR drop 0.81%. Its first whole run failed
+power and IR, since the workload ran ``clk`` at the revision A period; the configuration now
+passes the bench 740.7 ps.
+
+The top's whole run (``build/signoff/mfib_b``) gave SIGNOFF OPEN, with IR open under its
+``tool:`` row as at revision A (4.12%), setup +32.2 ps at SS and hold +2.9 ps. Its first run
+failed LVS on 33,568 cells::
+
+  fail gds/cells: 33568 cells differ between the GDS and the database: FILLER_175_10693
+       (DECAPx10_ASAP7_75t_SL) is not at its place in the GDS
+
+The ECO's finishing run replaced the platform's list of LEFs and so lost the SLVT cells'
+LEF, and the GDS merge put every flipped SLVT cell one row (0.27 um) off. With that LEF named
+again the top's GDS places its cells exactly as revision A's, and LVS passes.
+
+Flat timing at 740.7 ps passes in both modes at SS and FF (setup +4.9 ps, hold +2.5 ps);
+flat insertion is 640.1 ps at SS, 0.1 ps over the limit (``clock_tree_b``); the scan shift
+and the X-check of the ECO netlists pass (``make own-checks-b``).

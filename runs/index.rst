@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack figures are at SS for setup and the worse
-of SS and FF for hold, at 769.2 ps, in ps. "flow" figures come from the layout flow's own
-timing with extracted wires, "sign-off" figures from the sign-off command. DRC is the
+of SS and FF for hold, at 769.2 ps (740.7 ps in the rows marked B), in ps. "flow" figures
+come from the layout flow's own timing with extracted wires, "sign-off" figures from the sign-off command. DRC is the
 router's own count of violations. Area is the standard-cell area without fill, taps and
 macros.
 
@@ -24,6 +24,9 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-24  ed262f3   mfib_part  routed           +10.2      0        +3.0     n/r      0     n/a       2026-12-24-revision-a-closure.rst
 2026-12-24  85dc845   mfib_part  sign-off, PASS   +7.1       0        +0.6     2,449    0     7,029     2026-12-24-revision-a-closure.rst
 2026-12-24  85dc845   mfib       routed           +23.5      0        +2.5     171      0     n/a       2026-12-24-revision-a-closure.rst
+2026-12-24  85dc845   mfib       sign-off, OPEN   +60.7      0        +2.9     171      0     4,989     2026-12-24-revision-a-closure.rst
+2026-12-24  badfc61   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     n/a       2026-12-24-revision-b-eco.rst
+2026-12-24  badfc61   mfib       B, sign-off OPEN +32.2      0        +2.9     171      0     n/a       2026-12-24-revision-b-eco.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last

@@ -8,76 +8,90 @@ sends the response to the replication engine 14 cycles later. Configuration read
 travel in-band on the same 192-bit buses. The design is built in ASAP7: a top level (`mfib`)
 with the decoder, a 16-entry overflow table, the merge and a 4,096-word result table in four
 2048x39 macros, and four copies of one hardened search partition (`mfib_part`) that hold 64
-pivots and 64 buckets of 16 entries in ten 64x256 macros each.
+pivots and 64 buckets of 16 entries in ten 64x256 macros each. Revision A runs at 1.30 GHz;
+revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
-![Routed top level](runs/mfib_routed.png)
+![Top level, standard cells by unit](runs/mfib_units.png)
 
 ## Targets and results
 
-Revision A, 1.30 GHz. The figures come from the whole sign-off runs of 24 December on the
-layouts that commit fa0c858 builds (`build/signoff/mfib_part`, SIGNOFF PASS, and
-`build/signoff/mfib`, see below), and from the project's own checks on the same layouts
-(`make own-checks`). The records in `runs/` give the details.
+The figures come from the whole sign-off runs (`signoff run`, 4 jobs) and the project's own
+checks on the layouts that commit 85dc845 builds (revision A) and on their ECO by the rules of
+commit badfc61 (revision B). The sign-off runs are `build/signoff/mfib_part`,
+`build/signoff/mfib`, `build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in
+`runs/signoff.csv`; the own checks are `make own-checks` and `make own-checks-b`. The records
+in `runs/` give the details: the revision A closure, the revision B ECO, and the earlier runs.
 
-| Target | Limit | Partition `mfib_part` | Top `mfib` |
-|---|---|---|---|
-| setup slack at 769.2 ps, SS | >= 0 | +3.8 ps | +12.0 ps |
-| hold slack, worst corner | >= 0 | +18.1 ps (FF) | +1.4 ps (FF) |
-| shift mode, scan_clk 100 MHz | slack >= 0 | met | met |
-| throughput | one lookup a clock | 100% (bench, workload run) | same |
-| latency | <= 16 cycles | 14 (bench) | same |
-| clock insertion, flat, SS | <= 640 ps | | 607 ps (`make clock-report`) |
-| clock skew, flat, SS | <= 120 ps | 81 ps within a partition | 108 ps |
-| SLVT share of cells | <= 32% | 8.9% | 10.0% (`scripts/vt_share.py`) |
-| static IR drop | 2% partition, 1% top | 0.58% | 0.60% |
-| partition utilization, routed | 62% | 64.9% | |
-| channel between partition columns | <= 12 um, no cells | | 11.7 um, blocked |
-| outline | about 2:1 | 273.9 x 108.0 um | 715.8 x 358.6 um (2.0:1) |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 |
-| router and DRC violations | 0 | 0 / 0 | 0 / 0 |
-| mutants caught, all / control | 85% / 70% | 93% / 90% | 100% / 95% |
-| coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| synthesized cells | planned 72,000 / 31,000 | 28,311 | 17,812 (own logic) |
+| Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
+|---|---|---|---|---|---|
+| clock period | 769.2 ps (A), 740.7 ps (B) | 769.2 ps | 769.2 ps | 740.7 ps | 740.7 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, IR listed (`tool:`) | SIGNOFF PASS | SIGNOFF OPEN, IR listed (`tool:`) |
+| setup slack, func, SS | >= 0 | +7.1 ps | +60.7 ps | +1.0 ps | +32.2 ps |
+| hold slack, worst mode and corner | >= 0 | +0.6 ps | +2.9 ps | +0.6 ps | +2.9 ps |
+| static IR drop, worst rail | 2% partition, 1% top | 0.78% | 4.03%, listed | 0.81% | 4.12%, listed |
+| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 64.6 ps | 48.1 ps | 62.3 ps | 48.1 ps |
+| flat clock insertion, SS | <= 640 ps | | 641.8 ps, listed | | 640.1 ps, listed |
+| flat clock skew, SS | <= 120 ps | | 77.8 ps | | 75.6 ps |
+| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +3.3 ps, hold +2.5 ps) | | met (setup +4.9 ps, hold +2.5 ps) |
+| SLVT share of cells | <= 32% | 14.0% | 13.1% | 14.2% | 13.1% |
+| instances changed by the ECO | <= 3% | | | 196 of 45,166 (0.43%) | 0 of 32,424 |
+| throughput, latency | 1 a clock, <= 16 | 100%, 14 cycles (bench) | same | same | same |
+| partition utilization, routed | 62% | 62.6% | | 62.6% | |
+| outline | about 2:1 | 273.888 x 105.840 um | 715.824 x 358.560 um (2.0:1) | same | same |
+| die area goal | 31,000 / 260,000 um2 | 28,988 um2 | 256,666 um2 | same | same |
+| synthesized cells | 57,000 / 36,000 planned at most | 28,281 | 17,818 (own logic) | same | same |
+| mutants caught, all / control | 85% / 70% | 93% / 95% | 100% / 95% | 93% / 95% | 100% / 95% |
+| coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean |
 
-Revision B (1.35 GHz by timing ECO on the routed revision A databases) has not been started.
-At 740.7 ps the layout flow's own timing reads -23.8 ps at the partition and -16.3 ps at the
-top, so revision B needs its ECO rounds.
+"Listed" marks a miss that stands in `signoff/pending` with its figure and cause.
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit cf017bf, the last commit that changed `rtl/`: no sign-off
-report, review or failing test has called for an RTL change since, and every later change is
-in constraints, scripts, tests and documents. From here an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+RTL freeze stands at commit cf017bf; the one RTL change since, commit 4b1a940, dropped the
+partition's `rtn_rd_valid` port, whose stuck-at-1 mutant survived because the top left the
+pin open. Netlist and layout freeze is declared at commit 85dc845: its layouts are the frozen
+reference of the revision B ECO, with the RTL, the latency of 14 cycles, the floorplan, the
+macro placement, the pins and their order and the clock tree cells as they stand there. The
+3% of revision B is taken against 45,166 instances of the partition and 32,424 of the top
+(fill, decap and taps aside).
 
-Closed for revision A:
+Neither revision is signed off: both partitions give SIGNOFF PASS, both tops SIGNOFF OPEN with only the IR drop open, and the flat clock insertion misses at both revisions. Release 1.0 is not declared, since no
+`make signoff` of a clean checkout has run through both revisions; the figures above come
+from the working build, whose layouts a clean checkout's CI run rebuilt byte for byte.
 
-- the specification, the interface specification, the design review table and the
-  integration notes in `doc/`;
-- the RTL of both levels at full size, with `ENTRIES_PER_BUCKET` = 16;
-- the testbench (11 runs), line and branch coverage of 100%, and mutants at both levels;
-- the partition `mfib_part`: SIGNOFF PASS, recorded in `runs/signoff.csv`;
-- the top `mfib`: the whole sign-off run passed 28 checks and failed only `levels`, because
-  the partition's GDS was written again by a later, identical rebuild after the partition's
-  own passing run; the top is therefore not signed off until the partition's run is repeated
-  on the current file (`mfib:levels` in `signoff/pending`, `runs/2026-12-24-top-signoff.rst`);
-- the project's own checks: reset X-check, scan shift through all 40 chains, flat clock
-  insertion and skew, SLVT share, and the floorplan check;
-- CI from a clean checkout through routing and GDS at both levels, with the flow's gate and
-  equivalence of each level's final netlist with its RTL (20 steps, about 11 minutes).
+Closed:
 
-Open:
+- the specification, the interface specification (with the bucket macros' activity), the
+  design review table and the integration notes in `doc/`;
+- the RTL of both levels at full size, the testbench (11 runs), coverage of 100%, mutants at
+  both levels, and the own check of the bucket macros' activity that catches the survivors no
+  port shows;
+- a repeatable build: a stage reruns when the content of its inputs changes, the GDS carries
+  no time stamps, and CI's clean build gave the same files as the working build;
+- the partition's hold repair (8,435 hold buffers, from 16,555) and its outline at 62.6%
+  routed utilization;
+- the scan-only paths out of the functional mode, with their proof, and the scan enables
+  timed in layout; the flow gate passes at both levels with no pending row;
+- the partition of both revisions, the top's timing at both revisions, flat timing across the
+  hierarchy in both modes at SS and FF, the scan shift through all 40 chains, the reset
+  X-check and the SLVT share, on both revisions;
+- revision B by three ECO rounds at the partition (196 instances, 0.43%, each round proved
+  equivalent) and none at the top;
+- the hand-off views of both revisions and levels (`make handoff`);
+- CI from a clean checkout through routing, GDS and the ECO at both levels, 23 steps.
 
-- revision B at 1.35 GHz: the ECO rounds have not been started;
-- flat timing across the hierarchy misses setup by 1.2 ps at SS in func mode, on a scan
-  input into a partition's first chain flop (`flat_timing` in `signoff/pending`);
-- the layout constraints leave the scan enables untimed, and the flow's own timing of the
-  top reads -0.6 ps where sign-off passes (`flow_*` rows in `signoff/pending`);
-- the die keeps its 2:1 outline with a spine of 139.6 um, where the wires need about 35 um,
-  because the partitions came out flat; the partition's own clock skew (81 ps) is over its
-  50 ps share of the 120 ps budget, which the whole tree still meets.
+Open, each in `signoff/pending`:
 
-The run records in `runs/` give the paths, causes and figures behind each of these.
+- `clock_tree`, `clock_tree_b`: flat insertion at SS of 641.8 ps and 640.1 ps against 640 ps,
+  set by the pivot rows of the eastern partitions; sizing the partition's clock gates up gave
+  638.8 ps on a whole layout and is the next change;
+- `mfib:ir`, `mfib_b:ir`: the top's IR drop as the sign-off command reads it with each
+  partition's 95 mW at one node at its centre (a `tool:` row; no own check stands in yet);
+Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
+over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
+at sign-off) is over its 50 ps share of the 120 ps budget, which the whole tree meets; the die
+keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um.
 
 ## Building
 
@@ -88,11 +102,13 @@ its ASAP7 platform, and the synthesis, layout, simulation and equivalence progra
 | Command | What it does |
 |---|---|
 | `make` | synthesis and layout of both levels to GDS, with the partition's views for the top |
-| `make ci` | the test command, run by `.ci/run`: bench, mutants, synthesis, layout through routing and GDS, the flow's gate, equivalence, early sign-off, floorplan check, reset X-check, scan shift, clock tree and SLVT share; it ends with a line `N passed, N failed` |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on the partition and then the top, then `make own-checks` |
+| `make eco-part`, `make eco-top` | revision B: the ECO rounds on copies of the routed revision A databases |
+| `make handoff` | the hand-off views of both revisions and levels in `build/handoff/` |
+| `make pictures` | the cell and congestion pictures of both levels |
+| `make ci` | the test command, run by `.ci/run`: bench, mutants, synthesis, layout through routing and GDS, the flow's gate, equivalence, early sign-off, floorplan check, reset X-check, macro activity check, scan shift, clock tree, flat timing, SLVT share and the ECO of both levels; it ends with a line `N passed, N failed` |
+| `make signoff` | both revisions built where their inputs changed, the sign-off command on each partition and then its top, and the own checks of each revision (`make own-checks`, `make own-checks-b`) |
 
-Build results go to `build/`, which is never committed. The items that are not met yet stand
-in `signoff/pending`, each with its figure and cause.
+Build results go to `build/`, which is never committed.
 
 ## Repository
 
@@ -101,9 +117,10 @@ in `signoff/pending`, each with its figure and cause.
 | `rtl/` | the RTL, one module per file; `rtl/models/` holds the SRAM simulation models |
 | `tb/`, `model/`, `tests/cases/` | the testbenches, the Python reference model, and the generated vectors with their generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the layout flow's own SDC |
-| `flow/` | floorplan generation, layout hooks and settings of both levels |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `flow/` | floorplan generation, layout hooks and settings of both levels, and the hand-off view scripts |
+| `eco/` | the revision B ECO round and view scripts |
+| `scripts/` | the project's own checks, the change count of the ECO and the pictures |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table (`runs/index.rst`), run records, layout pictures and report excerpts |
 | `tools/` | everything that names the tools, with their versions |
