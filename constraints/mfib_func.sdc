@@ -21,7 +21,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views of the top are written with timing_views set, because a view would count the
+# driver into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -12,14 +12,10 @@ if { [info exists ::env(LEF)] } {
 set ::clk_period $::env(PERIOD)
 set ::clock_tree_built 1
 
-# The top's constraints drive every input from a buffer, which a view must leave out, since the
-# chip times its own drivers. They have no switch for it, so set_driving_cell does nothing while
-# they are read.
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell { args } {}
+# The functional constraints drive every input from a buffer, which a view must leave out, since
+# the chip times its own drivers; with timing_views set they skip it.
+set ::timing_views 1
 read_sdc $::env(FLOW_SDC)
-rename set_driving_cell {}
-rename handoff_set_driving_cell set_driving_cell
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
