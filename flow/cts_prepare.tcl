@@ -5,15 +5,6 @@ source $::env(FLOORPLAN_PLAN)
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 
-# The RTL's clock-gate wrapper names the smallest gate, which drives the whole branch behind it.
-# Sized up before the tree is built, the gated branches (the partition's pivot rows, the latest
-# sinks of the flat tree) come in earlier.
-foreach inst [$::block getInsts] {
-  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_L" } {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-  }
-}
-
 # memory clock pins wait for the register tree, so that the builder does not give them a tree of their own
 set ::memory_clocks {}
 foreach inst [$::block getInsts] {
