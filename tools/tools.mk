@@ -5,3 +5,4 @@ include tools/clock.mk
 include tools/eqcheck.mk
 -include tools/eco.mk
 -include tools/handoff.mk
+-include tools/ir.mk
