@@ -8,8 +8,8 @@
 # (scripts/workload_vcd.py, which Poppy runs); IR_VCD=none sets IR_ACTIVITY on every net
 # instead, the vectorless case, whose clock gates all run open.
 #
-# Revision B: IR_DIR=build/ir_b IR_TOP_DEF=build/eco/mfib/final.def and the ECO databases'
-# files below, with IR_WORKLOAD_ARGS="--period-ns 0.74074 --top-netlist ... --part-netlist ...".
+# make ir-check-b runs it on the revision B layouts, with the partition's ECO views and run and
+# the workload at revision B's period, as its sign-off configuration sets it.
 
 IR_FEED_PITCH ?= 5.4
 IR_ACTIVITY ?= 0.2
@@ -24,8 +24,9 @@ IR_PART_REPORT ?= build/signoff/mfib_part/report.json
 IR_TOP_NETLIST ?= $(mfib_RESULTS)/6_final.v
 IR_PART_NETLIST ?= $(mfib_part_RESULTS)/6_final.v
 IR_WORKLOAD_ARGS ?=
+IR_CLK_PERIOD ?=
 
-.PHONY: ir-check
+.PHONY: ir-check ir-check-b
 ir-check: scripts/ir_spread.tcl scripts/workload_vcd.py tools/workload_vcd.sh
 	rm -rf $(IR_DIR)
 	mkdir -p $(IR_DIR)
@@ -49,9 +50,16 @@ ir-check: scripts/ir_spread.tcl scripts/workload_vcd.py tools/workload_vcd.sh
 	  LIBS="$(TYPICAL_LIBS) $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib $(IR_PART_LIB)" \
 	  PART_MW=$$part_mw MACRO_MW="fakeram7_2048x39 3.0" ACTIVITY=$(IR_ACTIVITY) FEED_PITCH=$(IR_FEED_PITCH) \
 	  VCD="$$vcd" VCD_SCOPE="$$scope" VCD_BEGIN=$$begin_time VCD_END=$$end_time \
-	  VOLTS=0.7 NETS="VDD VSS" LIMIT_PCT=$(IR_LIMIT_PCT) WORK=$(IR_DIR) \
+	  CLK_PERIOD=$(IR_CLK_PERIOD) VOLTS=0.7 NETS="VDD VSS" LIMIT_PCT=$(IR_LIMIT_PCT) WORK=$(IR_DIR) \
 	  $(LAYPNR) -exit -threads $(ECO_THREADS) scripts/ir_spread.tcl > $(IR_DIR)/ir.log 2>&1; status=$$?; \
 	echo "partition power $$part_mw mW"; \
-	grep -E "^(activity|VDD|VSS|PASS|FAIL)" $(IR_DIR)/ir.log || tail -n 5 $(IR_DIR)/ir.log; \
+	grep -E "^(activity|clock|VDD|VSS|PASS|FAIL)" $(IR_DIR)/ir.log || tail -n 5 $(IR_DIR)/ir.log; \
 	grep -qE "^(PASS|FAIL) IR drop" $(IR_DIR)/ir.log || { echo "FAIL IR drop: no verdict"; exit 1; }; \
 	exit $$status
+
+ir-check-b:
+	$(MAKE) --no-print-directory ir-check IR_DIR=build/ir_b IR_CLK_PERIOD=740.7 \
+	  IR_PART_LEF=$(ECO_PART_VIEWS)/mfib_part.lef IR_PART_LIB=$(ECO_PART_VIEWS)/mfib_part_TT.lib \
+	  IR_PART_REPORT=build/signoff/mfib_part_b/report.json IR_TOP_DEF=$(ECO_TOP_BUILD)/final.def \
+	  IR_TOP_SPEF=$(mfib_ECO_RESULTS)/6_final.spef IR_TOP_NETLIST=$(mfib_ECO_RESULTS)/6_final.v \
+	  IR_PART_NETLIST=$(mfib_part_ECO_RESULTS)/6_final.v IR_WORKLOAD_ARGS="--period-ns 0.7407"
