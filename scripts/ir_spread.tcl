@@ -10,8 +10,9 @@
 # a second solve with the partitions' current alone gives their share.
 #
 # Environment: TECH_LEF, PLATFORM_RC (setRC.tcl), LEFS (cells and macros), PART_LEF, DEF, LIBS,
-# SDC, SPEF, PART_MW, MACRO_MW (list of master and mW), VCD, VCD_SCOPE, VCD_BEGIN, VCD_END (in the
-# dump's time steps; VCD empty for none), ACTIVITY, FEED_PITCH, VOLTS, NETS, LIMIT_PCT, WORK.
+# SDC, CLK_PERIOD (empty for the constraints' own), SPEF, PART_MW, MACRO_MW (list of master and
+# mW), VCD, VCD_SCOPE, VCD_BEGIN, VCD_END (in the dump's time steps; VCD empty for none),
+# ACTIVITY, FEED_PITCH, VOLTS, NETS, LIMIT_PCT, WORK.
 
 proc fail { message } {
   puts "FAIL IR drop: $message"
@@ -33,7 +34,13 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_def $::env(DEF)
+# the constraints take the revision's period from clk_period
+if { [info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) != "" } {
+  set ::clk_period $::env(CLK_PERIOD)
+}
 read_sdc $::env(SDC)
+puts "clock: [get_property [get_clocks clk] period] ps"
+
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 if { $::env(VCD) != "" } {
