@@ -1,0 +1,58 @@
+Top IR drop, own check
+======================
+
+The sign-off command reads the top's static drop at about 4% on each rail against the top's
+1% share (``mfib:ir`` and ``mfib_b:ir`` in ``signoff/pending``). It sets each partition's
+whole power (95 mW, from the partition's own run) on the partition instance, and its solver
+takes that current in at one node in the middle of each of the partition's 21 M6 supply pin
+straps (x = 153.360 um in the western partitions, 438.912 um in the eastern). Each strap's
+share then flows along M6 to the nearest M6-M7 via, 0.6 um away in the western partitions and
+3.9 um in the eastern ones, and the eastern pins read the worst drop. In the layout the
+current enters those straps from the partition's own grid along their whole length, where the
+partition's own run reads 0.78% against its 2% share. Away from the partitions the top's
+worst node reads 3.8 mV (0.54%) in the same run.
+
+Own check
+---------
+
+``make ir-check`` (``scripts/ir_spread.tcl`` and ``scripts/workload_vcd.py``) solves the top's
+grid with the layout program's solver, with the same resistances per square and per cut as
+the kit's extraction settings. Each partition draws its sign-off power, which that solver
+spreads over the partition's supply pin shapes. The top's own cells draw the power of the
+workload run of the final netlists, as the specification asks, with the SPEF of the final
+layout at TT, and each result macro its 3 mW. The net is fed every 5.4 um along the M7
+supply pins. A second solve with only the partitions' current gives their share, since the
+drop adds up linearly. ``make ir-check-b`` runs the same on the revision B layouts at 740.7 ps.
+
+The workload run dumps the 34,025 nets of the top's own netlist (4,164,761 value changes in
+the lookup window of 515.13 to 1438.36 ns). On the revision A layouts of commit e9a9c47 it
+reads::
+
+  activity: the workload's dump, 515130 to 1438360
+  VDD: 4356 sources, worst 0.596% at memory_clock_buffer_3 (674.4600, 260.5500)
+  VSS: 4356 sources, worst 0.613% at FILLER_962_12463 (674.4600, 260.8200)
+  VDD, the partitions' current alone: worst 0.437% at u_part1 (438.9120, 304.2030)
+  VSS, the partitions' current alone: worst 0.246% at u_part0 (153.3600, 304.5870)
+  PASS IR drop: 0.613% within the 1.0% limit
+
+==================================== ========== ========== ======================
+Case                                 VDD        VSS        Verdict against 1%
+==================================== ========== ========== ======================
+sign-off command                     3.9%       4.0%       FAIL (tool row)
+own check, workload                  0.596%     0.613%     PASS
+own check, partitions' current alone 0.437%     0.246%
+own check, 0.2 on every net          0.987%     1.074%     FAIL
+==================================== ========== ========== ======================
+
+With 0.2 activity on every net and no dump (``IR_VCD=none``), the worst nodes are the root
+buffers of the top's gated clocks in the spine (``clkbuf_0__07974_`` and
+``clkbuf_0__07979_``, near x = 419 um, y = 140 um), whose gates the workload never opens. That
+case is not the specification's, and it is kept here because it fails: it reads 1.115% at
+740.7 ps.
+
+The check was seen to fail on bad inputs: a missing partition report (``FAIL IR drop: no
+partition power``), a missing netlist (``FAIL workload VCD: cannot read ...``), an unknown
+activity source (``IR_VCD=wrong``) and the vectorless case above. It has no current density
+check, and the solver's spreading of a partition's current over its pin shapes is an
+approximation of the partition's own grid; the partition's own drop (0.78%, from its run)
+adds to the top's.
