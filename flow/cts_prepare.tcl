@@ -60,6 +60,8 @@ $mux setLocation [expr { round(($clock_pin_x + 1.0) * $::dbu) }] [expr { round((
 $mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
 
 # a switching port drives a buffer of its own, never logic, so the clock pin gets one beside it
+# The buffer drives only the mux a micron away, so it is a BUFx4f: a BUFx16f there added about
+# 6 ps at SS to every clock path.
 set port_net [[$::block findBTerm clk] getNet]
 set port_loads {}
 foreach iterm [$port_net getITerms] {
@@ -67,7 +69,7 @@ foreach iterm [$port_net getITerms] {
     lappend port_loads $iterm
   }
 }
-set buffered [clock_buffer clock_port_buffer BUFx16f_ASAP7_75t_SL $clock_pin_x [expr { $core_y0 + 1.0 }] $port_net]
+set buffered [clock_buffer clock_port_buffer BUFx4f_ASAP7_75t_SL $clock_pin_x [expr { $core_y0 + 1.0 }] $port_net]
 foreach iterm $port_loads {
   $iterm disconnect
   $iterm connect $buffered
