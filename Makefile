@@ -122,7 +122,7 @@ build/ci/%.result:
 	fi
 
 # the project's own checks
-own-checks: xcheck xcheck-netlist enable-check scan-shift clock-report flat-timing vt-share floorplan-check
+own-checks: xcheck xcheck-netlist enable-check scan-shift clock-report flat-timing vt-share floorplan-check ir-check
 
 xcheck:
 	python3 scripts/xcheck.py
@@ -146,7 +146,7 @@ OWN_CHECKS_B_DIR ?= build
 CHAIN_PLAN_PART ?= build/mfib_part/floorplan.json
 CHAIN_PLAN_TOP ?= build/mfib/floorplan.json
 .PHONY: own-checks-b vt-share-b clock-report-b flat-timing-b scan-shift-b xcheck-netlist-b
-own-checks-b: vt-share-b clock-report-b flat-timing-b scan-shift-b xcheck-netlist-b
+own-checks-b: vt-share-b clock-report-b flat-timing-b scan-shift-b xcheck-netlist-b ir-check-b
 
 vt-share-b:
 	python3 scripts/vt_share.py $(ECO_PART_BUILD)/final.def
