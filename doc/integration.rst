@@ -16,7 +16,8 @@ Hand-off views
 ``build/handoff/REV/LEVEL``, where ``REV`` is ``a`` or ``b`` and ``LEVEL`` is ``mfib`` or
 ``mfib_part``. It reads the final layouts and the partition's views that the layout and ECO
 rules have built, and builds none of them. A missing input stops it with an error. The whole
-target takes under two minutes, and it lists every file with its size at the end.
+target takes under two minutes, and it lists every file with its size at the end. The
+figures in these notes come from the views and layouts that commit e16d173 builds.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +118,7 @@ came from. Both were timed with ``clk`` at the pin and propagated, 5% OCV, 10 fF
 output and no clock uncertainty. The bus ports got their budgets (``req_`` 45% in,
 ``rsp_`` 50% out, ``cmd_`` and ``rtn_`` 65%) counted from the mean clock arrival at the
 level's registers in the layout, and hold was timed with no delay outside. That mean is
-559.7 ps at SS, 442.9 ps at TT and 381.2 ps at FF for the top in both revisions, and 260.8
+555.5 ps at SS, 438.7 ps at TT and 376.7 ps at FF for the top in both revisions, and 260.8
 ps (revision A) and 260.9 ps (revision B) at SS for the partition. The worst slacks at SS,
 in ps, were these:
 
@@ -125,19 +126,20 @@ in ps, were these:
 Level        Revision Inputs, setup     Inputs, hold      Outputs, setup    Outputs, hold     Largest
                       (layout / view)   (layout / view)   (layout / view)   (layout / view)   difference
 ============ ======== ================= ================= ================= ================= ==========
-mfib         A        168.37 / 168.36   62.17 / 62.18     90.13 / 88.98     98.87 / 98.56     1.15
-mfib         B        152.67 / 152.67   62.17 / 62.18     75.87 / 74.71     98.87 / 98.56     1.16
+mfib         A        137.10 / 137.10   54.57 / 54.57     94.19 / 92.98     103.07 / 102.82   1.21
+mfib         B        121.41 / 121.41   54.57 / 54.57     79.92 / 78.72     103.07 / 102.82   1.20
 mfib_part    A        77.07 / 77.07     20.38 / 20.39     45.40 / 45.33     89.21 / 89.00     0.21
 mfib_part    B        67.01 / 67.01     20.49 / 20.49     39.44 / 39.60     89.18 / 88.96     0.22
 ============ ======== ================= ================= ================= ================= ==========
 
-At TT and FF the largest difference is 0.83 ps for the top and 0.08 ps for the partition.
+At TT and FF the largest difference is 1.04 ps for the top and 0.08 ps for the partition.
 ``make handoff`` repeats this comparison for every view and fails on a difference over 2 ps.
 
 The views' setup and hold checks already contain the OCV derate, but their clock-to-output
 arcs do not. The chip must therefore time the block with 5% OCV on cell delays, as the
 block's own constraints do. Without it, the top's outputs of revision B read 39.6 ps too
-optimistic for setup at SS (115.44 ps against 75.87 ps).
+optimistic for setup at SS (115.44 ps against 75.87 ps), on the layouts of commit e9a9c47,
+whose clock port buffer was larger.
 
 Parasitics
 ~~~~~~~~~~
@@ -254,30 +256,28 @@ registers, so the chip's clock spine must clock the parser's and the replication
 port registers that much after the edge at ``clk``. This is the insertion delay that the
 chip balances against.
 
-The flat clock report of the revision A layouts (``make clock-report``) drives ``clk``
-from a ``BUFx4_ASAP7_75t_L`` and reads the flow's parasitics of both levels. It gives these
-arrivals after the edge at the pin:
+The flat clock report of the final layouts (``make clock-report``, ``make clock-report-b``)
+drives ``clk`` from a ``BUFx4_ASAP7_75t_L`` and reads the flow's parasitics of both levels.
+It gives these arrivals after the edge at the pin:
 
-============================================ ========== ========== ==========
-Figure                                       SS         FF         Limit
-============================================ ========== ========== ==========
-mean arrival at the top's own registers      597.6 ps   400.3 ps
-latest sink in the hierarchy                 641.8 ps   420.9 ps   640 ps
-earliest sink in the hierarchy               564.0 ps   348.6 ps
-skew over every register and macro pin       77.8 ps    72.3 ps    120 ps
-============================================ ========== ========== ==========
+============================================ ========== ========== ========== ==========
+Figure                                       Rev. A, SS Rev. A, FF Rev. B, SS Limit
+============================================ ========== ========== ========== ==========
+mean arrival at the top's own registers      591.2 ps   394.8 ps   591.2 ps
+latest sink in the hierarchy                 635.7 ps   415.6 ps   634.0 ps   640 ps
+earliest sink in the hierarchy               558.0 ps   343.5 ps   558.6 ps
+skew over every register and macro pin       77.6 ps    72.1 ps    75.5 ps    120 ps
+============================================ ========== ========== ========== ==========
 
-The latest sink at SS is 1.8 ps over the specification's limit of 640 ps. The miss is
-listed as open, with the layouts tried, in the run record *Revision A closure*, section
-Clock tree. The flat report was not run on the revision B layouts. The ECO froze the clock
-tree cells, and the top's view of revision B gives a max clock tree path 1.6 ps shorter than
-revision A's at SS.
+The latest sink is a pivot row of ``u_part1``, behind its clock gate. Revision B keeps the
+clock tree cells of revision A, and the ECO's resized cells beside the tree change its
+loads a little.
 
 The Liberty views give the insertion for the chip's own clock driver, as a function of the
-slew at ``clk``. For a rising edge of zero slew at SS, the top's max clock tree path is
-620.6 ps in revision A and 619.0 ps in revision B, and its min clock tree path 509.2 ps and
-509.8 ps. With an ideal edge at the pin, the mean arrival at the top's own registers is
-559.7 ps at SS, as the view's comparison above measured.
+slew at ``clk``. For a rising edge of zero slew at SS, the top's max
+clock tree path is 616.5 ps in revision A and 614.8 ps in revision B, and its min clock tree
+path 505.6 ps and 506.2 ps. With an ideal edge at the pin, the mean arrival at the top's own
+registers is 555.5 ps at SS, as the view's comparison above measured.
 
 ``scan_clk`` is a 100 MHz shift clock on its own pin, asynchronous to ``clk`` and used only
 in shift mode, where it takes the same tree.
@@ -365,7 +365,9 @@ partition       2%              4 mW for each of its ten ``fakeram7_64x256``
 top             1%              3 mW for each of its four ``fakeram7_2048x39``
 =============== =============== ====================================================
 
-The measured drops stand in the sign-off run records.
+The measured drops stand in the sign-off run records. The sign-off command's reading of the
+top is open (run record *Top IR drop, own check*). The top's own check (``make ir-check``)
+reads 0.61% with the workload's activity.
 
 Obligations of the neighbours
 -----------------------------

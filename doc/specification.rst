@@ -272,7 +272,9 @@ Clocking
 --------
 
 ``clk`` and ``scan_clk`` enter at the southwest corner and meet in the clock mux there,
-whose select is ``test_mode``. A top trunk on M6 and M7, with double width and spacing and
+whose select is ``test_mode``. The ``clk`` pin drives a ``BUFx4f`` of its own beside it,
+because its only load is the mux a micron away. A ``BUFx16f`` there added about 6 ps at SS
+to every clock path. A top trunk on M6 and M7, with double width and spacing and
 strong buffers at no more than 0.5 ps/um, runs to the centre of the spine, midway between
 the partitions' clock pins. There it branches to the four partition clock pins and to the
 top's sink groups in the west strip, the spine and the east region. The farthest partition
