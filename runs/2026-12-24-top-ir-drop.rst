@@ -24,31 +24,31 @@ layout at TT, and each result macro its 3 mW. The net is fed every 5.4 um along 
 supply pins. A second solve with only the partitions' current gives their share, since the
 drop adds up linearly. ``make ir-check-b`` runs the same on the revision B layouts at 740.7 ps.
 
-The workload run dumps the 34,025 nets of the top's own netlist (4,164,761 value changes in
-the lookup window of 515.13 to 1438.36 ns). On the revision A layouts of commit e9a9c47 it
-reads::
+The workload run dumps the 33,920 nets of the top's own netlist (4,122,139 value changes in
+the lookup window of 515.13 to 1438.36 ns). On the revision A layouts of commit e16d173 (the
+release run's build) it reads::
 
   activity: the workload's dump, 515130 to 1438360
-  VDD: 4356 sources, worst 0.596% at memory_clock_buffer_3 (674.4600, 260.5500)
-  VSS: 4356 sources, worst 0.613% at FILLER_962_12463 (674.4600, 260.8200)
+  VDD: 4356 sources, worst 0.595% at memory_clock_buffer_3 (674.4600, 260.5500)
+  VSS: 4356 sources, worst 0.612% at memory_clock_buffer_3 (674.4600, 260.8200)
   VDD, the partitions' current alone: worst 0.437% at u_part1 (438.9120, 304.2030)
   VSS, the partitions' current alone: worst 0.246% at u_part0 (153.3600, 304.5870)
-  PASS IR drop: 0.613% within the 1.0% limit
+  PASS IR drop: 0.612% within the 1.0% limit
 
 ==================================== ========== ========== ======================
 Case                                 VDD        VSS        Verdict against 1%
 ==================================== ========== ========== ======================
 sign-off command                     3.9%       4.0%       FAIL (tool row)
-own check, workload                  0.596%     0.613%     PASS
+own check, workload                  0.595%     0.612%     PASS
 own check, partitions' current alone 0.437%     0.246%
-own check, 0.2 on every net          0.987%     1.074%     FAIL
+own check, 0.2 on every net          0.995%     1.143%     FAIL
 ==================================== ========== ========== ======================
 
 With 0.2 activity on every net and no dump (``IR_VCD=none``), the worst nodes are the root
 buffers of the top's gated clocks in the spine (``clkbuf_0__07974_`` and
-``clkbuf_0__07979_``, near x = 419 um, y = 140 um), whose gates the workload never opens. That
-case is not the specification's, and it is kept here because it fails: it reads 1.115% at
-740.7 ps.
+``clkbuf_0__07975_``, near x = 419 um, y = 140 um), whose gates the workload never opens. That
+case is not the specification's, and it is kept here because it fails. On the layouts of
+commit e9a9c47, with the larger clock port buffer, the same cases read 0.613% and 1.074%.
 
 The check was seen to fail on bad inputs: a missing partition report (``FAIL IR drop: no
 partition power``), a missing netlist (``FAIL workload VCD: cannot read ...``), an unknown
