@@ -27,6 +27,10 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-24  85dc845   mfib       sign-off, OPEN   +60.7      0        +2.9     171      0     4,989     2026-12-24-revision-a-closure.rst
 2026-12-24  badfc61   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     n/a       2026-12-24-revision-b-eco.rst
 2026-12-24  badfc61   mfib       B, sign-off OPEN +32.2      0        +2.9     171      0     n/a       2026-12-24-revision-b-eco.rst
+2026-12-24  e16d173   mfib_part  sign-off, PASS   +7.1       0        +0.6     2,449    0     7,029     2026-12-24-release.rst
+2026-12-24  e16d173   mfib       sign-off, OPEN   +60.7      0        +3.1     184      0     4,987     2026-12-24-release.rst
+2026-12-24  e16d173   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-24-release.rst
+2026-12-24  e16d173   mfib       B, sign-off OPEN +39.2      0        +3.1     184      0     4,987     2026-12-24-release.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
@@ -37,8 +41,11 @@ The top's first routed row (49204d8) was read without extracted wires and with p
 views that missed their clock tree wires; read again with both, its setup was -160.7 ps and
 its hold -25.6 ps (see the clock tree record).
 
+The top's own IR-drop check, which stands in for the sign-off command's reading of the top,
+has its record in ``2026-12-24-top-ir-drop.rst``.
+
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
-layouts of commit 85dc845 by unit, and ``mfib_part_congestion.png`` and
+layouts of commit e16d173 (the release run) by unit, and ``mfib_part_congestion.png`` and
 ``mfib_congestion.png`` their global routes' congestion (``make pictures``, by
 ``scripts/layout_picture.py``).
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

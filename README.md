@@ -15,26 +15,28 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs (`signoff run`, 4 jobs) and the project's own
-checks on the layouts that commit 85dc845 builds (revision A) and on their ECO by the rules of
-commit badfc61 (revision B). The sign-off runs are `build/signoff/mfib_part`,
+Release 1.0 is commit e16d173, and the commits after it add only run records and documents.
+The figures come from its release run, one `make signoff` of a clean checkout into an empty
+build folder (record *Release 1.0* in `runs/`). It holds the whole sign-off runs
+(`signoff run`, 4 jobs) of both levels and revisions, `build/signoff/mfib_part`,
 `build/signoff/mfib`, `build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in
-`runs/signoff.csv`; the own checks are `make own-checks` and `make own-checks-b`. The records
-in `runs/` give the details: the revision A closure, the revision B ECO, and the earlier runs.
+`runs/signoff.csv`, and the own checks `make own-checks` and `make own-checks-b` on the same
+layouts.
 
 | Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
 |---|---|---|---|---|---|
 | clock period | 769.2 ps (A), 740.7 ps (B) | 769.2 ps | 769.2 ps | 740.7 ps | 740.7 ps |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, IR listed (`tool:`) | SIGNOFF PASS | SIGNOFF OPEN, IR listed (`tool:`) |
-| setup slack, func, SS | >= 0 | +7.1 ps | +60.7 ps | +1.0 ps | +32.2 ps |
-| hold slack, worst mode and corner | >= 0 | +0.6 ps | +2.9 ps | +0.6 ps | +2.9 ps |
-| static IR drop, worst rail | 2% partition, 1% top | 0.78% | 4.03%, listed | 0.81% | 4.12%, listed |
-| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 64.6 ps | 48.1 ps | 62.3 ps | 48.1 ps |
-| flat clock insertion, SS | <= 640 ps | | 641.8 ps, listed | | 640.1 ps, listed |
-| flat clock skew, SS | <= 120 ps | | 77.8 ps | | 75.6 ps |
-| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +3.3 ps, hold +2.5 ps) | | met (setup +4.9 ps, hold +2.5 ps) |
-| SLVT share of cells | <= 32% | 14.0% | 13.1% | 14.2% | 13.1% |
-| instances changed by the ECO | <= 3% | | | 196 of 45,166 (0.43%) | 0 of 32,424 |
+| setup slack, func, SS | >= 0 | +7.1 ps | +60.7 ps | +1.0 ps | +39.2 ps |
+| hold slack, worst mode and corner | >= 0 | +0.6 ps | +3.1 ps | +0.6 ps | +3.1 ps |
+| static IR drop, worst rail, sign-off command | 2% partition, 1% top | 0.78% | 4.03%, listed | 0.81% | 4.12%, listed |
+| static IR drop of the top, own check (`make ir-check`) | 1% | | 0.612% | | 0.636% |
+| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 64.6 ps | 54.0 ps | 62.3 ps | 54.0 ps |
+| flat clock insertion, SS | <= 640 ps | | 635.7 ps | | 634.0 ps |
+| flat clock skew, SS | <= 120 ps | | 77.6 ps | | 75.5 ps |
+| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +3.3 ps, hold +2.7 ps) | | met (setup +4.9 ps, hold +2.7 ps) |
+| SLVT share of cells | <= 32% | 14.0% | 13.3% | 14.2% | 13.3% |
+| instances changed by the ECO | <= 3% | | | 196 of 45,166 (0.43%) | 0 of 32,319 |
 | throughput, latency | 1 a clock, <= 16 | 100%, 14 cycles (bench) | same | same | same |
 | partition utilization, routed | 62% | 62.6% | | 62.6% | |
 | outline | about 2:1 | 273.888 x 105.840 um | 715.824 x 358.560 um (2.0:1) | same | same |
@@ -48,17 +50,21 @@ in `runs/` give the details: the revision A closure, the revision B ECO, and the
 
 ## What is closed and what is open
 
+Neither revision is signed off, because both tops give SIGNOFF OPEN on one item, the static
+IR drop, whose reading is a fault of the sign-off command's model (a `tool:` row). Both
+partitions give SIGNOFF PASS, every other sign-off check of the tops passes, and every own
+check passes at both revisions, the own IR-drop check of the top included, which stands in
+for the open item.
+
 RTL freeze stands at commit cf017bf; the one RTL change since, commit 4b1a940, dropped the
 partition's `rtn_rd_valid` port, whose stuck-at-1 mutant survived because the top left the
-pin open. Netlist and layout freeze is declared at commit 85dc845: its layouts are the frozen
-reference of the revision B ECO, with the RTL, the latency of 14 cycles, the floorplan, the
-macro placement, the pins and their order and the clock tree cells as they stand there. The
-3% of revision B is taken against 45,166 instances of the partition and 32,424 of the top
-(fill, decap and taps aside).
-
-Neither revision is signed off: both partitions give SIGNOFF PASS, both tops SIGNOFF OPEN with only the IR drop open, and the flat clock insertion misses at both revisions. Release 1.0 is not declared, since no
-`make signoff` of a clean checkout has run through both revisions; the figures above come
-from the working build, whose layouts a clean checkout's CI run rebuilt byte for byte.
+pin open. Netlist and layout freeze is declared at commit e16d173, the release: its layouts
+are the frozen reference of the revision B ECO, with the RTL, the latency of 14 cycles, the
+floorplan, the macro placement, the pins and their order and the clock tree cells as they
+stand there. It moved from commit 85dc845 when the top's clock port buffer went from a
+BUFx16f to a BUFx4f (commit 5f0caba), which brought the flat clock insertion under its limit;
+the partition's layouts did not change. The 3% of revision B is taken against 45,166
+instances of the partition and 32,319 of the top (fill, decap and taps aside).
 
 Closed:
 
@@ -68,14 +74,15 @@ Closed:
   both levels, and the own check of the bucket macros' activity that catches the survivors no
   port shows;
 - a repeatable build: a stage reruns when the content of its inputs changes, the GDS carries
-  no time stamps, and CI's clean build gave the same files as the working build;
+  no time stamps, and the release run, CI's clean build and a trial build gave the same
+  files;
 - the partition's hold repair (8,435 hold buffers, from 16,555) and its outline at 62.6%
   routed utilization;
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
   timed in layout; the flow gate passes at both levels with no pending row;
-- the partition of both revisions, the top's timing at both revisions, flat timing across the
-  hierarchy in both modes at SS and FF, the scan shift through all 40 chains, the reset
-  X-check and the SLVT share, on both revisions;
+- the partition of both revisions, the top's timing at both revisions, the flat clock tree
+  and flat timing across the hierarchy in both modes at SS and FF, the scan shift through all
+  40 chains, the reset X-check and the SLVT share, on both revisions;
 - revision B by three ECO rounds at the partition (196 instances, 0.43%, each round proved
   equivalent) and none at the top;
 - the hand-off views of both revisions and levels (`make handoff`);
@@ -83,11 +90,13 @@ Closed:
 
 Open, each in `signoff/pending`:
 
-- `clock_tree`, `clock_tree_b`: flat insertion at SS of 641.8 ps and 640.1 ps against 640 ps,
-  set by the pivot rows of the eastern partitions; sizing the partition's clock gates up gave
-  638.8 ps on a whole layout and is the next change;
-- `mfib:ir`, `mfib_b:ir`: the top's IR drop as the sign-off command reads it with each
-  partition's 95 mW at one node at its centre (a `tool:` row; no own check stands in yet);
+- `mfib:ir`, `mfib_b:ir`: the top's IR drop as the sign-off command reads it (4.03% and
+  4.12% against 1%), with each partition's 95 mW taken in at one node in the middle of
+  each of its M6 supply pin straps. The own check `make ir-check` spreads that current over
+  the pins and reads 0.612% (A) and 0.636% (B) with the workload's activity; with
+  0.2 activity on every net it reads 1.143% (A), at the top's gated clock roots that the
+  workload never opens. Record *Top IR drop, own check*.
+
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
 at sign-off) is over its 50 ps share of the 120 ps budget, which the whole tree meets; the die
@@ -106,7 +115,7 @@ its ASAP7 platform, and the synthesis, layout, simulation and equivalence progra
 | `make handoff` | the hand-off views of both revisions and levels in `build/handoff/` |
 | `make pictures` | the cell and congestion pictures of both levels |
 | `make ci` | the test command, run by `.ci/run`: bench, mutants, synthesis, layout through routing and GDS, the flow's gate, equivalence, early sign-off, floorplan check, reset X-check, macro activity check, scan shift, clock tree, flat timing, SLVT share and the ECO of both levels; it ends with a line `N passed, N failed` |
-| `make signoff` | both revisions built where their inputs changed, the sign-off command on each partition and then its top, and the own checks of each revision (`make own-checks`, `make own-checks-b`) |
+| `make signoff` | both revisions built where their inputs changed, the sign-off command on each partition and then its top, and the own checks of each revision (`make own-checks`, `make own-checks-b`), the top's IR-drop check (`make ir-check`, `make ir-check-b`) among them |
 
 Build results go to `build/`, which is never committed.
 
