@@ -83,7 +83,6 @@ same bytes, and every view passed its checks; the release run does not build the
 What was not run
 ----------------
 
-The release run does not include the hand-off views or CI's steps (bench and mutants on their
-own, early sign-off, the flow gate, equivalence of the layout netlists), which CI ran on the
-same commit. The earlier release attempt on commit e9a9c47 was stopped and gives no verdict
+The release run does not include the hand-off views, nor CI's early sign-off runs and the
+flow gate, which CI ran on the same commit. The earlier release attempt on commit e9a9c47 was stopped and gives no verdict
 of its tops.
