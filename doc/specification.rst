@@ -471,15 +471,15 @@ hold buffers and repair, placed at 62% routed utilization, plus the macros and t
 halos. At the first guess of 240 x 140 um (33,600 um\ :sup:`2`), 14,677 um\ :sup:`2` are
 left for cells, or 9,100 um\ :sup:`2` of cells at 62%.
 
-=========================================== ======================================================
+=========================================== ==============================================================
 Figure                                      Value
-=========================================== ======================================================
-partition, synthesized cells                28,291 (9,365 flip-flops, 85 clock gates)
-top's own logic, synthesized cells          17,818 (7,042 flip-flops, 50 clock gates)
+=========================================== ==============================================================
+partition, synthesized cells                28,281 and 10 macros (9,365 flip-flops, 85 clock gates)
+top's own logic, synthesized cells          17,860 and 4 macros (7,042 flip-flops, 50 clock gates)
 ``ENTRIES_PER_BUCKET``                      16, the top of its range
 partition outline                           273.888 x 105.840 um (28,988 um\ :sup:`2`)
 die                                         715.8 x 358.6 um (2.0:1)
-=========================================== ======================================================
+=========================================== ==============================================================
 
 Revisions
 ---------

@@ -41,7 +41,7 @@ layouts.
 | partition utilization, routed | 62% | 62.6% | | 62.6% | |
 | outline | about 2:1 | 273.888 x 105.840 um | 715.824 x 358.560 um (2.0:1) | same | same |
 | die area goal | 31,000 / 260,000 um2 | 28,988 um2 | 256,666 um2 | same | same |
-| synthesized cells | 57,000 / 36,000 planned at most | 28,281 | 17,818 (own logic) | same | same |
+| synthesized cells | 57,000 / 36,000 planned at most | 28,281 | 17,860 (own logic) | same | same |
 | mutants caught, all / control | 85% / 70% | 93% / 95% | 100% / 95% | 93% / 95% | 100% / 95% |
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | same | same |
 | DRC and LVS | clean | clean | clean | clean | clean |
