@@ -94,6 +94,13 @@ clock with no source latency and writes the view with ``write_timing_model``. Th
 constraints time the scan ports and ``scan_en`` at ``clk``, so these pins carry arcs too.
 The views hold timing only, no power.
 
+Each corner has a session of its own because, with several corners loaded,
+``write_timing_model`` gives the fast view the slow corner's delays, and the chip would then
+read hold at the partition's ports too well. In the hand-off views of revision A (built from
+files identical to the release run's), the first entry of the clock-to-output table reads
+353, 255 and 199 ps at SS, TT and FF for the partition's ``rtn_err``, and 712.9, 549.8 and
+461.9 ps for the top's ``rsp_valid``, clock tree included.
+
 Every view has the arcs of the table below, which the timer reads back from the written file
 and compares with the ports of the layout (``flow/handoff_check.tcl``).
 
