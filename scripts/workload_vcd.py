@@ -54,14 +54,17 @@ def time_unit(header):
     return int(match.group(1)) * UNITS[match.group(2)], f"{match.group(1)}{match.group(2)}"
 
 
-# Reads the header for the signals of the dut's own scope and counts the value changes in the window.
-# A dump that ends before the window does is taken as cut short.
+# Reads the header for the signals of the dut's own scope and counts the value changes in the window
+# and the signals that hold X at some time in it. A dump that ends before the window does is taken
+# as cut short.
 def read_dump(vcd, begin, end):
     scopes = []
     signals = 0
     nested = 0
     changes = 0
     last = None
+    values = {}
+    unknown = set()
     with vcd.open("rb") as handle:
         for raw in handle:
             words = raw.decode(errors="replace").split()
@@ -88,12 +91,22 @@ def read_dump(vcd, begin, end):
                 except ValueError:
                     fail(f"unread time step in {vcd}: {raw[:40]!r}")
                 last = now
-            elif begin <= now <= end and raw[:1] not in (b"$", b"\n"):
-                changes += 1
-    return signals, nested, changes, last
+            elif raw[:1] not in (b"$", b"\n"):
+                if raw[:1] in b"bBrR":
+                    value, _, code = raw[1:].strip().partition(b" ")
+                else:
+                    value, code = raw[:1], raw[1:].strip()
+                if now < begin:
+                    values[code] = value
+                elif now <= end:
+                    changes += 1
+                    if b"x" in value.lower():
+                        unknown.add(code)
+    unknown.update(code for code, value in values.items() if b"x" in value.lower())
+    return signals, nested, changes, last, len(unknown)
 
 
-def check_dump(vcd, window_start, window_end):
+def check_dump(vcd, window_start, window_end, random_start):
     if not vcd.is_file() or vcd.stat().st_size == 0:
         fail(f"no dump in {vcd}")
     with vcd.open("rb") as handle:
@@ -101,9 +114,9 @@ def check_dump(vcd, window_start, window_end):
     unit_seconds, unit = time_unit(head)
     begin = round(window_start * 1e-9 / unit_seconds)
     end = round(window_end * 1e-9 / unit_seconds)
-    signals, nested, changes, last = read_dump(vcd, begin, end)
+    signals, nested, changes, last, unknown = read_dump(vcd, begin, end)
     print(f"dump: {vcd}, {vcd.stat().st_size / 1e6:.1f} MB, {signals} signals in {BENCH}.{DUT}, "
-          f"{changes} value changes in the window, last time step {last}")
+          f"{changes} value changes in the window, {unknown} signals X in it, last time step {last}")
     if signals == 0:
         fail(f"no signal of {BENCH}.{DUT} in {vcd}")
     if nested:
@@ -112,6 +125,9 @@ def check_dump(vcd, window_start, window_end):
         fail(f"{vcd} ends at time step {last}, before the window's end at {end}")
     if changes == 0:
         fail(f"no value change in the window of {vcd}")
+    # an X left after a random start is an undriven or contended net, whose activity is unknown
+    if random_start and unknown:
+        fail(f"{unknown} signals X in the window of {vcd} after a random start")
     return unit, begin, end
 
 
@@ -123,6 +139,8 @@ def main():
     parser.add_argument("--models", default=str(ROOT / "rtl" / "models"), help="folder of the SRAM models")
     parser.add_argument("--test", default="workload", help="bench run, with its vectors in tests/cases/TEST.hex")
     parser.add_argument("--period-ns", type=float, help="clock period of the run, the bench's own by default")
+    parser.add_argument("--random-start", type=int, default=1, metavar="SEED",
+                        help="seed of the random start state of the design under test; 0 starts it from X")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds before the simulation is ended")
     parser.add_argument("--work", default=str(ROOT / "build" / "ir_workload"))
     args = parser.parse_args()
@@ -154,9 +172,12 @@ def main():
     plusargs = [f"+test={args.test}"]
     if args.period_ns is not None:
         plusargs.append(f"+period_ns={args.period_ns}")
+    environment = dict(os.environ)
+    if args.random_start:
+        environment.update(RANDOM_START=str(args.random_start), RANDOM_SCOPE=f"{BENCH}.{DUT}")
     start = time.monotonic()
     process = subprocess.Popen([str(SIMULATE), str(file_list), BENCH, DUMP, str(log)] + plusargs, cwd=ROOT,
-                               start_new_session=True)
+                               env=environment, start_new_session=True)
     try:
         status = process.wait(timeout=args.timeout)
     except subprocess.TimeoutExpired:
@@ -185,7 +206,7 @@ def main():
         fail(f"empty lookup window, {window_start} to {window_end} ns")
 
     # dump
-    unit, begin, end = check_dump(vcd, window_start, window_end)
+    unit, begin, end = check_dump(vcd, window_start, window_end, args.random_start)
     print(f"WORKLOAD_VCD file={vcd} scope={BENCH}/{DUT} time_unit={unit} begin_time={begin} end_time={end}")
     return 0
 
