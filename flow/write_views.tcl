@@ -20,7 +20,7 @@ if { $::env(CLOCK_TREE) } {
 set_clock_latency -source 0 [all_clocks]
 
 if { [info exists ::env(LIBERTY)] } {
-  write_timing_model -library_name [file rootname [file tail $::env(LIBERTY)]] -cell_name mfib_part $::env(LIBERTY)
+  write_timing_model -library_name [file rootname [file tail $::env(LIBERTY)]] -cell_name [[ord::get_db_block] getName] $::env(LIBERTY)
 }
 if { [info exists ::env(LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
