@@ -10,7 +10,8 @@ share then flows along M6 to the nearest M6-M7 via, 0.6 um away in the western p
 3.9 um in the eastern ones, and the eastern pins read the worst drop. In the layout the
 current enters those straps from the partition's own grid along their whole length, where the
 partition's own run reads 0.78% against its 2% share. Away from the partitions the top's
-worst node reads 3.8 mV (0.54%) in the same run.
+worst node reads 3.8 mV (0.54%) in the same run. Run again on the release build with the same
+signoff 1.6d (``--only ir``, 1,013 s), it reads 3.909% on VDD and 4.031% on VSS, as before.
 
 Own check
 ---------
@@ -49,6 +50,18 @@ buffers of the top's gated clocks in the spine (``clkbuf_0__07974_`` and
 ``clkbuf_0__07975_``, near x = 419 um, y = 140 um), whose gates the workload never opens. That
 case is not the specification's, and it is kept here because it fails. On the layouts of
 commit e9a9c47, with the larger clock port buffer, the same cases read 0.613% and 1.074%.
+
+Start state
+-----------
+
+The workload run first started the design from X, and 7,482 of the dumped signals were X at
+some time in the lookup window, where an X counts as no toggle. Since commit 7f5ebef the
+design under test starts from random two-state values (seed 1), and the dump's reader fails
+on any signal left X after such a start. On the release build no signal is X, the window
+holds 4,133,727 value changes against 4,122,139, and the drop reads as before: 0.595% and
+0.612% on revision A, 0.619% and 0.636% on revision B. The reader fails the earlier dump
+under the new rule (``FAIL workload VCD: 7482 signals X in the window ... after a random
+start``).
 
 The check was seen to fail on bad inputs: a missing partition report (``FAIL IR drop: no
 partition power``), a missing netlist (``FAIL workload VCD: cannot read ...``), an unknown
