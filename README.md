@@ -15,7 +15,9 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
 ## Targets and results
 
-Release 1.0 is commit e16d173, and the commits after it add only run records and documents.
+Release 1.0 is commit e16d173. The commits after it add run records and documents, start the
+own IR check's workload run from random values in place of X (commit 7f5ebef, same figures),
+and name the partition's Liberty cell from its database (commit f920a84, views byte-identical).
 The figures come from its release run, one `make signoff` of a clean checkout into an empty
 build folder (record *Release 1.0* in `runs/`). It holds the whole sign-off runs
 (`signoff run`, 4 jobs) of both levels and revisions, `build/signoff/mfib_part`,
