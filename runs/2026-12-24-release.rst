@@ -80,6 +80,11 @@ File                                        release run      CI's build       tr
 The hand-off views (``make handoff``) were built from the trial build's files, which are the
 same bytes, and every view passed its checks; the release run does not build them.
 
+A later CI run (``.ci/run``, 23 of 23 steps passed in 16 minutes) on a clean clone of commit
+0bdeae4, which changes ``flow/write_views.tcl`` and the own IR check's workload run, built
+the same seven files as in the table above, and the partition's LEF and its SS and FF views
+the same as the release run's.
+
 What was not run
 ----------------
 
