@@ -99,7 +99,9 @@ Each corner has a session of its own because, with several corners loaded,
 read hold at the partition's ports too well. In the hand-off views of revision A (built from
 files identical to the release run's), the first entry of the clock-to-output table reads
 353, 255 and 199 ps at SS, TT and FF for the partition's ``rtn_err``, and 712.9, 549.8 and
-461.9 ps for the top's ``rsp_valid``, clock tree included.
+461.9 ps for the top's ``rsp_valid``, clock tree included. In the release run the top's
+worst hold slack is +3.1 ps in its sign-off run, which reads the partition through these
+views, and +2.7 ps in flat timing, which reads the partition's own netlist and parasitics.
 
 Every view has the arcs of the table below, which the timer reads back from the written file
 and compares with the ports of the layout (``flow/handoff_check.tcl``).
