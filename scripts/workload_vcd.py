@@ -125,7 +125,7 @@ def check_dump(vcd, window_start, window_end, random_start):
         fail(f"{vcd} ends at time step {last}, before the window's end at {end}")
     if changes == 0:
         fail(f"no value change in the window of {vcd}")
-    # an X left after a random start is an undriven or contended net, whose activity is unknown
+    # a signal still X after a random start has no activity that the dump can give
     if random_start and unknown:
         fail(f"{unknown} signals X in the window of {vcd} after a random start")
     return unit, begin, end
