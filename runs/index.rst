@@ -31,6 +31,10 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-24  e16d173   mfib       sign-off, OPEN   +60.7      0        +3.1     184      0     4,987     2026-12-24-release.rst
 2026-12-24  e16d173   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-24-release.rst
 2026-12-24  e16d173   mfib       B, sign-off OPEN +39.2      0        +3.1     184      0     4,987     2026-12-24-release.rst
+2026-12-24  0d21c48   mfib_part  sign-off, PASS   +7.1       0        +0.6     2,449    0     7,029     2026-12-24-rebuild.rst
+2026-12-24  0d21c48   mfib       sign-off, OPEN   +60.7      0        +3.1     184      0     4,987     2026-12-24-rebuild.rst
+2026-12-24  0d21c48   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-24-rebuild.rst
+2026-12-24  0d21c48   mfib       B, sign-off OPEN +39.2      0        +3.1     184      0     4,987     2026-12-24-rebuild.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
@@ -43,6 +47,10 @@ its hold -25.6 ps (see the clock tree record).
 
 The top's own IR-drop check, which stands in for the sign-off command's reading of the top,
 has its record in ``2026-12-24-top-ir-drop.rst``.
+
+The rows of commit 0d21c48 come from a rebuild of the whole project on another machine with
+the same program versions (``2026-12-24-rebuild.rst``): the same files, verdicts and figures
+as the release run.
 
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
 layouts of commit e16d173 (the release run) by unit, and ``mfib_part_congestion.png`` and

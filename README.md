@@ -18,12 +18,15 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 Release 1.0 is commit e16d173. The commits after it add run records and documents, start the
 own IR check's workload run from random values in place of X (commit 7f5ebef, same figures),
 and name the partition's Liberty cell from its database (commit f920a84, views byte-identical).
-The figures come from its release run, one `make signoff` of a clean checkout into an empty
+The figures come from the release run, one `make signoff` of a clean checkout into an empty
 build folder (record *Release 1.0* in `runs/`). It holds the whole sign-off runs
 (`signoff run`, 4 jobs) of both levels and revisions, `build/signoff/mfib_part`,
 `build/signoff/mfib`, `build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in
 `runs/signoff.csv`, and the own checks `make own-checks` and `make own-checks-b` on the same
 layouts.
+A rebuild of commit 0d21c48 on another machine with the same program versions (one
+`make signoff`, record *Rebuild on another machine*) gave the release's files byte for byte,
+the same verdicts and the same `runs/signoff.csv`, and `make handoff` passed there.
 
 | Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
 |---|---|---|---|---|---|
@@ -76,8 +79,8 @@ Closed:
   both levels, and the own check of the bucket macros' activity that catches the survivors no
   port shows;
 - a repeatable build: a stage reruns when the content of its inputs changes, the GDS carries
-  no time stamps, and the release run, CI's clean build and a trial build gave the same
-  files;
+  no time stamps, and the release run, CI's clean build, a trial build and a rebuild on
+  another machine gave the same files;
 - the partition's hold repair (8,435 hold buffers, from 16,555) and its outline at 62.6%
   routed utilization;
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
