@@ -12,6 +12,9 @@ current enters those straps from the partition's own grid along their whole leng
 partition's own run reads 0.78% against its 2% share. Away from the partitions the top's
 worst node reads 3.8 mV (0.54%) in the same run. Run again on the release build with the same
 signoff 1.6d (``--only ir``, 1,013 s), it reads 3.909% on VDD and 4.031% on VSS, as before.
+The whole run of commit 0d21c48 on another machine with signoff 1.6d newly installed reads
+3.91% and 4.03% again (4.00% and 4.12% at revision B), and the solver's script there sets
+the partitions' power on their instances as before (record *Rebuild on another machine*).
 
 Own check
 ---------
