@@ -49,8 +49,8 @@ The top's own IR-drop check, which stands in for the sign-off command's reading 
 has its record in ``2026-12-24-top-ir-drop.rst``.
 
 The rows of commit 0d21c48 come from a rebuild of the whole project on another machine with
-the same program versions (``2026-12-24-rebuild.rst``): the same files, verdicts and figures
-as the release run.
+the same program versions (``2026-12-24-rebuild.rst``): the same seven layout and view files
+by checksum, and the same verdicts and figures as the release run.
 
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
 layouts of commit e16d173 (the release run) by unit, and ``mfib_part_congestion.png`` and
