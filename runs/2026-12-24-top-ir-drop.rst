@@ -15,6 +15,8 @@ signoff 1.6d (``--only ir``, 1,013 s), it reads 3.909% on VDD and 4.031% on VSS,
 The whole run of commit 0d21c48 on another machine with signoff 1.6d newly installed reads
 3.91% and 4.03% again (4.00% and 4.12% at revision B), and the solver's script there sets
 the partitions' power on their instances as before (record *Rebuild on another machine*).
+Run once more on that rebuild's files with the same install (``--only ir``, 924 s), it reads
+3.909% and 4.031% again.
 
 Own check
 ---------
