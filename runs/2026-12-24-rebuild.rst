@@ -7,7 +7,8 @@ an empty build folder, on another machine with the same program versions as list
 0.14.0, Verilator 5.046, KLayout 0.30.8 and its Python module 0.30.12, signoff 1.6d). Commit
 0d21c48 differs from the release, commit e16d173, in documents, run records, the own IR
 check's workload start state and the partition's Liberty cell name. None of these changes a
-layout, and the cell name leaves the partition's views byte-identical (commit f920a84). The run started at 22:08 and ended at 02:26 on the next day (UTC), 4 hours 18 minutes.
+layout, and the cell name leaves the partition's views byte-identical (commit f920a84). The
+run started at 22:08 and ended at 02:26 on the next day (UTC), 4 hours 18 minutes.
 
 Verdicts
 --------

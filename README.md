@@ -26,7 +26,8 @@ build folder (record *Release 1.0* in `runs/`). It holds the whole sign-off runs
 layouts.
 A rebuild of commit 0d21c48 on another machine with the same program versions (one
 `make signoff`, record *Rebuild on another machine*) gave the release's layouts and the
-partition's SS view byte for byte (seven files compared by checksum), the same verdicts and the same `runs/signoff.csv`, and `make handoff` passed there.
+partition's SS view byte for byte (seven files compared by checksum), the same verdicts and
+the same `runs/signoff.csv`, and `make handoff` passed there.
 
 | Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
 |---|---|---|---|---|---|
