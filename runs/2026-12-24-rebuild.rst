@@ -34,7 +34,7 @@ Files
 
 The layouts and views are the release's (sha256, first 16 digits). CI's run (``.ci/run``
 with an empty HOME, 23 of 23 steps passed in 15 minutes 13 seconds) on another clean clone
-of the same commit on this machine built the same files:
+of the same commit on the rebuild's machine built the same files:
 
 =========================================== ================ ================ ================
 File                                        release run      this run         CI's build
