@@ -1,7 +1,7 @@
 # Static IR drop of the top's grid with each partition's current spread along its supply pins
-# (scripts/ir_spread.tcl, run by laypnr), against the top's 1% share of the drop. It stands in
-# for the sign-off IR check of the top, which takes each partition's current at the middle of
-# its whole pin straps (signoff/pending, mfib:ir).
+# (scripts/ir_spread.tcl, run by laypnr), against the top's 1% share of the drop. It is a second
+# reading beside the sign-off IR check of the top, which takes each partition's current in at
+# the middle of each of its supply pin straps.
 #
 # The partition's power is that of its own sign-off run (figure power_mw), as the sign-off
 # check takes it. The top's own cells switch as in the workload run of the final netlists
