@@ -2,7 +2,7 @@
 #
 # The top is read from its final DEF with the partition's abstract. Each partition draws the
 # power of its own run, which the solver spreads over the pin shapes of the instance; the sign-off
-# command's solver takes it at the middle of the partition instead (signoff/pending, mfib:ir).
+# command's solver takes it in at the middle of each of the partition's supply pin straps instead.
 # The top's own cells draw the power of the workload's activity (a VCD of the top's nets) with
 # its parasitics at the typical corner, each result macro its power from the specification.
 # Without a VCD every net toggles at ACTIVITY, every clock net at the clock's rate. The net is fed
