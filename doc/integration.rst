@@ -357,10 +357,14 @@ undefined, so software writes the tables again afterwards.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are M7 straps that run north-south over the whole die, 67 of each,
-0.544 um wide at a pitch of 10.8 um, with ``VSS`` 0.128 um west of ``VDD``. The chip's grid
-connects to them from above. The same straps land on the partitions' M6 supply pins, and
-the top's own cells have M1 and M2 rails and M5 and M6 straps beneath them
+``VDD`` and ``VSS`` are M7 straps that run north-south over the die, 69 of each, 0.544 um
+wide at a pitch of 10.576 um, with ``VSS`` 0.128 um west of ``VDD``; the first ``VSS`` strap
+starts at x = 4.688 um. The pair at x = 295.6 um stops short of the spine, between y = 110.1
+and 244.4 um, as the grid generator laid it. The chip's grid connects to them from above.
+The same straps land on the partitions' M6 supply pins, with arrays of 3 x 7 V6 cuts at
+each crossing, and the gap of each pair lies on the middle of a partition column
+(x = 153.360 and 438.912 um), so that both nets cross every partition supply pin at its
+middle. The top's own cells have M1 and M2 rails and M5 and M6 straps beneath them
 (``flow/mfib/pdn.tcl``).
 
 The specification allows a static drop of 3% of each rail, measured from these pins. Since
@@ -374,9 +378,10 @@ partition       2%              4 mW for each of its ten ``fakeram7_64x256``
 top             1%              3 mW for each of its four ``fakeram7_2048x39``
 =============== =============== ====================================================
 
-The measured drops stand in the sign-off run records. The sign-off command's reading of the
-top is open (run record *Top IR drop, own check*). The top's own check (``make ir-check``)
-reads 0.61% with the workload's activity.
+The measured drops stand in the sign-off run records: at release 1.1 the sign-off command
+reads 0.78% in the partition and 0.75% at the top on revision A, and 0.77% at the top on
+revision B (run record *Release 1.1*). The top's own check (``make ir-check``) reads 0.61%
+with the workload's activity.
 
 Obligations of the neighbours
 -----------------------------
