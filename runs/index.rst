@@ -35,6 +35,11 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-24  0d21c48   mfib       sign-off, OPEN   +60.7      0        +3.1     184      0     4,987     2026-12-24-rebuild.rst
 2026-12-24  0d21c48   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-24-rebuild.rst
 2026-12-24  0d21c48   mfib       B, sign-off OPEN +39.2      0        +3.1     184      0     4,987     2026-12-24-rebuild.rst
+2026-12-25  035279f   mfib       routed, grid     +35.7      0        +3.4     145      0     n/a       2026-12-25-top-grid.rst
+2026-12-25  c1cb163   mfib_part  sign-off, PASS   +7.1       0        +0.6     2,449    0     7,029     2026-12-25-release.rst
+2026-12-25  c1cb163   mfib       sign-off, PASS   +44.7      0        +3.3     145      0     4,999     2026-12-25-release.rst
+2026-12-25  c1cb163   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-25-release.rst
+2026-12-25  c1cb163   mfib       B, sign-off PASS +16.1      0        +3.3     145      0     4,999     2026-12-25-release.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
@@ -45,15 +50,17 @@ The top's first routed row (49204d8) was read without extracted wires and with p
 views that missed their clock tree wires; read again with both, its setup was -160.7 ps and
 its hold -25.6 ps (see the clock tree record).
 
-The top's own IR-drop check, which stands in for the sign-off command's reading of the top,
-has its record in ``2026-12-24-top-ir-drop.rst``.
+The top's own IR-drop check, which stood in for the sign-off command's reading of the top
+until the grid change of commit 035279f, has its record in ``2026-12-24-top-ir-drop.rst``;
+the change and its readings are in ``2026-12-25-top-grid.rst``. The routed row of commit
+035279f gives the layout flow's own timing.
 
 The rows of commit 0d21c48 come from a rebuild of the whole project on another machine with
 the same program versions (``2026-12-24-rebuild.rst``): the same seven layout and view files
 by checksum, and the same verdicts and figures as the release run.
 
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
-layouts of commit e16d173 (the release run) by unit, and ``mfib_part_congestion.png`` and
+layouts of commit c1cb163 (the release 1.1 run) by unit, and ``mfib_part_congestion.png`` and
 ``mfib_congestion.png`` their global routes' congestion (``make pictures``, by
-``scripts/layout_picture.py``).
+``scripts/layout_picture.py``). The partition's two are the same files as at commit e16d173.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

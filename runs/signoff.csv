@@ -4,37 +4,37 @@ mfib,bench_latency_cycles,14
 mfib,bench_lookup_rate_pct,100
 mfib,bench_lookup_window_end_ns,1438.36
 mfib,bench_lookup_window_start_ns,515.13
-mfib,cell_area_um2,4987.47
+mfib,cell_area_um2,4999.47
 mfib,core_area_um2,254350
 mfib,die_area_um2,256666
 mfib,excepted_endpoints,7126
 mfib,exceptions,13
-mfib,hold_slack_ns,0.003106
+mfib,hold_slack_ns,0.003294
 mfib,max_delays_ns,10.7692
 mfib,period_ns,0.76923
-mfib,power_mw,418.433
-mfib,setup_slack_ns,0.060726
+mfib,power_mw,418.452
+mfib,setup_slack_ns,0.04467
 mfib,synth_cells,17860
 mfib,timed_endpoints,23500
-mfib,wire_length_um,549510
+mfib,wire_length_um,551754
 mfib_b,bench_cycles,1874
 mfib_b,bench_latency_cycles,14
 mfib_b,bench_lookup_rate_pct,100
 mfib_b,bench_lookup_window_end_ns,1438.36
 mfib_b,bench_lookup_window_start_ns,515.13
-mfib_b,cell_area_um2,4987.47
+mfib_b,cell_area_um2,4999.47
 mfib_b,core_area_um2,254350
 mfib_b,die_area_um2,256666
 mfib_b,excepted_endpoints,7126
 mfib_b,exceptions,13
-mfib_b,hold_slack_ns,0.003106
+mfib_b,hold_slack_ns,0.003294
 mfib_b,max_delays_ns,10.7407
 mfib_b,period_ns,0.7407
-mfib_b,power_mw,428.195
-mfib_b,setup_slack_ns,0.039209
+mfib_b,power_mw,428.215
+mfib_b,setup_slack_ns,0.01614
 mfib_b,synth_cells,17860
 mfib_b,timed_endpoints,23500
-mfib_b,wire_length_um,549510
+mfib_b,wire_length_um,551754
 mfib_part,bench_cycles,1874
 mfib_part,bench_latency_cycles,14
 mfib_part,bench_lookup_rate_pct,100
