@@ -15,34 +15,32 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
 ## Targets and results
 
-Release 1.0 is commit e16d173. The commits after it add run records and documents, start the
-own IR check's workload run from random values in place of X (commit 7f5ebef, same figures),
-and name the partition's Liberty cell from its database (commit f920a84, views byte-identical).
-The figures come from the release run, one `make signoff` of a clean checkout into an empty
-build folder (record *Release 1.0* in `runs/`). It holds the whole sign-off runs
-(`signoff run`, 4 jobs) of both levels and revisions, `build/signoff/mfib_part`,
-`build/signoff/mfib`, `build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in
-`runs/signoff.csv`, and the own checks `make own-checks` and `make own-checks-b` on the same
-layouts.
-A rebuild of commit 0d21c48 on another machine with the same program versions (one
-`make signoff`, record *Rebuild on another machine*) gave the release's layouts and the
-partition's SS view byte for byte (seven files compared by checksum), the same verdicts and
-the same `runs/signoff.csv`, and `make handoff` passed there.
+Release 1.1 is commit c1cb163. It differs from release 1.0 (commit e16d173) in the top's
+supply grid (commit 035279f), which mends the top's static IR drop as the sign-off command
+reads it, and in the comments, records and documents around it; the partitions' layouts are
+the same bytes. The figures come from the release run, one
+`make signoff SIGNOFF_FLAGS=--record` of a clean checkout of commit c1cb163 into an empty
+build folder (record *Release 1.1* in `runs/`). It holds the whole sign-off runs (`signoff
+run`, 4 jobs) of both levels and revisions, `build/signoff/mfib_part`, `build/signoff/mfib`,
+`build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in `runs/signoff.csv`, and
+the own checks `make own-checks` and `make own-checks-b` on the same layouts. Release 1.0 and
+a rebuild of it on another machine (records *Release 1.0* and *Rebuild on another machine*)
+were open on that IR drop.
 
 | Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
 |---|---|---|---|---|---|
 | clock period | 769.2 ps (A), 740.7 ps (B) | 769.2 ps | 769.2 ps | 740.7 ps | 740.7 ps |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, IR listed (`tool:`) | SIGNOFF PASS | SIGNOFF OPEN, IR listed (`tool:`) |
-| setup slack, func, SS | >= 0 | +7.1 ps | +60.7 ps | +1.0 ps | +39.2 ps |
-| hold slack, worst mode and corner | >= 0 | +0.6 ps | +3.1 ps | +0.6 ps | +3.1 ps |
-| static IR drop, worst rail, sign-off command | 2% partition, 1% top | 0.78% | 4.03%, listed | 0.81% | 4.12%, listed |
-| static IR drop of the top, own check (`make ir-check`) | 1% | | 0.612% | | 0.636% |
-| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 64.6 ps | 54.0 ps | 62.3 ps | 54.0 ps |
-| flat clock insertion, SS | <= 640 ps | | 635.7 ps | | 634.0 ps |
-| flat clock skew, SS | <= 120 ps | | 77.6 ps | | 75.5 ps |
-| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +3.3 ps, hold +2.7 ps) | | met (setup +4.9 ps, hold +2.7 ps) |
-| SLVT share of cells | <= 32% | 14.0% | 13.3% | 14.2% | 13.3% |
-| instances changed by the ECO | <= 3% | | | 196 of 45,166 (0.43%) | 0 of 32,319 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup slack, func, SS | >= 0 | +7.1 ps | +44.7 ps | +1.0 ps | +16.1 ps |
+| hold slack, worst mode and corner | >= 0 | +0.6 ps | +3.3 ps | +0.6 ps | +3.3 ps |
+| static IR drop, worst rail, sign-off command | 2% partition, 1% top | 0.78% | 0.75% | 0.81% | 0.77% |
+| static IR drop of the top, own check (`make ir-check`) | 1% | | 0.614% | | 0.638% |
+| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 64.6 ps | 57.1 ps | 62.3 ps | 57.1 ps |
+| flat clock insertion, SS | <= 640 ps | | 634.7 ps | | 633.0 ps |
+| flat clock skew, SS | <= 120 ps | | 78.3 ps | | 76.1 ps |
+| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +3.3 ps, hold +3.2 ps) | | met (setup +4.9 ps, hold +3.0 ps) |
+| SLVT share of cells | <= 32% | 14.0% | 12.4% | 14.2% | 12.4% |
+| instances changed by the ECO | <= 3% | | | 196 of 45,166 (0.43%) | 0 of 32,485 |
 | throughput, latency | 1 a clock, <= 16 | 100%, 14 cycles (bench) | same | same | same |
 | partition utilization, routed | 62% | 62.6% | | 62.6% | |
 | outline | about 2:1 | 273.888 x 105.840 um | 715.824 x 358.560 um (2.0:1) | same | same |
@@ -52,15 +50,11 @@ the same `runs/signoff.csv`, and `make handoff` passed there.
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | same | same |
 | DRC and LVS | clean | clean | clean | clean | clean |
 
-"Listed" marks a miss that stands in `signoff/pending` with its figure and cause.
-
 ## What is closed and what is open
 
-Neither revision is signed off, because both tops give SIGNOFF OPEN on one item, the static
-IR drop, whose reading is a fault of the sign-off command's model (a `tool:` row). Both
-partitions give SIGNOFF PASS, every other sign-off check of the tops passes, and every own
-check passes at both revisions, the own IR-drop check of the top included, which stands in
-for the open item.
+Both revisions are signed off: SIGNOFF PASS at `mfib_part` and `mfib` for revision A at
+1.30 GHz and for revision B at 1.35 GHz, from the one release run, with no row in
+`signoff/pending`, and every own check passes at both revisions.
 
 RTL freeze stands at commit cf017bf; the one RTL change since, commit 4b1a940, dropped the
 partition's `rtn_rd_valid` port, whose stuck-at-1 mutant survived because the top left the
@@ -68,9 +62,12 @@ pin open. Netlist and layout freeze is declared at commit e16d173, the release: 
 are the frozen reference of the revision B ECO, with the RTL, the latency of 14 cycles, the
 floorplan, the macro placement, the pins and their order and the clock tree cells as they
 stand there. It moved from commit 85dc845 when the top's clock port buffer went from a
-BUFx16f to a BUFx4f (commit 5f0caba), which brought the flat clock insertion under its limit;
-the partition's layouts did not change. The 3% of revision B is taken against 45,166
-instances of the partition and 32,319 of the top (fill, decap and taps aside).
+BUFx16f to a BUFx4f (commit 5f0caba), which brought the flat clock insertion under its limit,
+and the top's part of it moved again to commit c1cb163, release 1.1: the grid change of
+commit 035279f, whose reason is the sign-off IR report, laid the top's cells, clock tree and
+wires out anew on the same floorplan, macro placement, pins and pin order. The partition's
+layouts did not change. The 3% of revision B is taken against 45,166 instances of the
+partition and 32,485 of the top (fill, decap and taps aside).
 
 Closed:
 
@@ -86,27 +83,28 @@ Closed:
   routed utilization;
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
   timed in layout; the flow gate passes at both levels with no pending row;
-- the partition of both revisions, the top's timing at both revisions, the flat clock tree
-  and flat timing across the hierarchy in both modes at SS and FF, the scan shift through all
-  40 chains, the reset X-check and the SLVT share, on both revisions;
+- the top's static IR drop at sign-off, 0.75% on each rail at revision A against its 1%
+  share, by M7 straps whose pairs cross every partition supply pin at its middle and V6
+  arrays of 3 x 7 cuts (record *Top grid at the partitions' supply pins*), where release 1.0
+  read about 4% and listed it as a `tool:` row;
+- the partition and the top of both revisions, the flat clock tree and flat timing across
+  the hierarchy in both modes at SS and FF, the scan shift through all 40 chains, the reset
+  X-check and the SLVT share, on both revisions;
 - revision B by three ECO rounds at the partition (196 instances, 0.43%, each round proved
   equivalent) and none at the top;
 - the hand-off views of both revisions and levels (`make handoff`);
 - CI from a clean checkout through routing, GDS and the ECO at both levels, 23 steps.
 
-Open, each in `signoff/pending`:
-
-- `mfib:ir`, `mfib_b:ir`: the top's IR drop as the sign-off command reads it (4.03% and
-  4.12% against 1%), with each partition's 95 mW taken in at one node in the middle of
-  each of its M6 supply pin straps. The own check `make ir-check` spreads that current over
-  the pins and reads 0.612% (A) and 0.636% (B) with the workload's activity; with
-  0.2 activity on every net it reads 1.143% (A), at the top's gated clock roots that the
-  workload never opens. Record *Top IR drop, own check*.
+Open: nothing in `signoff/pending`.
 
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
 at sign-off) is over its 50 ps share of the 120 ps budget, which the whole tree meets; the die
-keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um.
+keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um; the M7
+supply pair at x = 295.6 um stops short of the spine, as the grid generator laid it, for a
+cause not looked into; the own IR check with 0.2 activity on every net and no workload, a
+case that is not the specification's, reads 0.991% on the new grid (1.143% on release 1.0's),
+at clock leaf buffers beside the result macros, within 0.01 point of the top's 1% share.
 
 ## Building
 
