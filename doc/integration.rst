@@ -362,9 +362,9 @@ wide at a pitch of 10.576 um, with ``VSS`` 0.128 um west of ``VDD``; the first `
 starts at x = 4.688 um. The pair at x = 295.6 um stops short of the spine, between y = 110.1
 and 244.4 um, as the grid generator laid it. The chip's grid connects to them from above.
 The same straps land on the partitions' M6 supply pins, with arrays of 3 x 7 V6 cuts at
-each crossing, and the gap of each pair lies on the middle of a partition column
-(x = 153.360 and 438.912 um), so that both nets cross every partition supply pin at its
-middle. The top's own cells have M1 and M2 rails and M5 and M6 straps beneath them
+each crossing, and the 0.128 um gap of one pair lies on the middle of each partition column
+(x = 153.360 and 438.912 um), so that each net crosses every partition supply pin within
+0.064 um of its middle. The top's own cells have M1 and M2 rails and M5 and M6 straps beneath them
 (``flow/mfib/pdn.tcl``).
 
 The specification allows a static drop of 3% of each rail, measured from these pins. Since

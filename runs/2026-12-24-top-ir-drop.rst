@@ -2,8 +2,8 @@ Top IR drop, own check
 ======================
 
 The sign-off readings below, and the ``tool:`` rows that held them, were closed by the top's
-grid change of commit 035279f, which puts a crossing of each net on the middle of every
-partition supply pin and fills each crossing with 3 x 7 cuts: the command then reads 0.75%
+grid change of commit 035279f, which puts a crossing of each net within 0.064 um of the
+middle of every partition supply pin and fills each crossing with 3 x 7 cuts: the command then reads 0.75%
 on each rail (record *Top grid at the partitions' supply pins*). The ``tool:`` rows called
 the reading a fault of the command's model; it was the top's grid that fell short, with too
 few cuts too far from the node where the command takes each pin's current in. The own check

@@ -40,7 +40,7 @@ Fix (commit 035279f, ``flow/mfib/pdn.tcl``)
 -------------------------------------------
 
 - M7 straps at a pitch of 10.576 um, which is the distance between the two columns' middles
-  (285.552 um) over 27, with the offset 3.88 um, so that the 0.128 um gap of each
+  (285.552 um) over 27, with the offset 3.88 um, so that the 0.128 um gap of one
   ``VSS``/``VDD`` pair lies on the middle of each partition column. Each net's strap edge is
   then 0.064 um from the node where the solver takes a pin's current in.
 - V6 arrays at a cut pitch of 80 nm both ways in place of 0.34 um by 80 nm: a 32 nm cut

@@ -84,7 +84,7 @@ Closed:
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
   timed in layout; the flow gate passes at both levels with no pending row;
 - the top's static IR drop at sign-off, 0.75% on each rail at revision A against its 1%
-  share, by M7 straps whose pairs cross every partition supply pin at its middle and V6
+  share, by M7 strap pairs that straddle the middle of every partition supply pin and V6
   arrays of 3 x 7 cuts (record *Top grid at the partitions' supply pins*), where release 1.0
   read about 4% and listed it as a `tool:` row;
 - the partition and the top of both revisions, the flat clock tree and flat timing across
