@@ -357,10 +357,12 @@ undefined, so software writes the tables again afterwards.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are M7 straps that run north-south over the die, 69 of each, 0.544 um
+``VDD`` and ``VSS`` are M7 straps that run north-south over the die, 68 of each, 0.544 um
 wide at a pitch of 10.576 um, with ``VSS`` 0.128 um west of ``VDD``; the first ``VSS`` strap
-starts at x = 4.688 um. The pair at x = 295.6 um stops short of the spine, between y = 110.1
-and 244.4 um, as the grid generator laid it. The chip's grid connects to them from above.
+starts at x = 4.688 um. A 69th pair at x = 295.6 um lies off that pitch. The grid generator
+adds it in the 7.7 um between the halos of the two partitions of each row, which no strap of
+the pitch crosses, and it runs from the die's edge only to the first M6 strap of the spine
+(y = 110.1 and 244.4 um). The chip's grid connects to them from above.
 The same straps land on the partitions' M6 supply pins, with arrays of 3 x 7 V6 cuts at
 each crossing, and the 0.128 um gap of one pair lies on the middle of each partition column
 (x = 153.360 and 438.912 um), so that each net crosses every partition supply pin within

@@ -48,9 +48,8 @@ Fix (commit 035279f, ``flow/mfib/pdn.tcl``)
   a 0.544 um M7 strap gets 3 x 7 cuts. This holds for the top's own M6 straps and for the
   partitions' supply pins.
 
-The straps went from 66 to 69 of each net. The pair at x = 295.6 um stops short of the spine
-between y = 110.1 and 244.4 um, as the grid generator laid it; no cell, pin or obstruction
-stands there in the floorplan database, and the cause was not looked into further. The
+The straps went from 66 to 69 of each net, 68 on the pitch and one pair at x = 295.6 um that
+runs only from the die's edge to the first M6 strap of the spine (y = 110.1 and 244.4 um). The
 partitions, the macro placement, the signal pins and their order did not change. The top was
 laid out again from its grid stage, so its placement, clock tree and routing are new.
 
@@ -87,3 +86,18 @@ revision B ECO at the top            0 changed        0 changed        ``make ec
 ==================================== ================ ================ ============================
 
 The whole sign-off runs of the change are in record *Release 1.1*.
+
+The short pair at x = 295.6 um
+------------------------------
+
+The pair is not a strap of the pitch cut short but one more. The 68 straps of each net on the
+pitch all run from y = 1.07 to 357.49 um, with x = 290.9 and 301.5 um (``VDD``) on either
+side of the column channel, inside the two partitions' 2 um halos. The grid generator adds a
+pair in the 7.7 um between the halos (x = 292.3 to 300.0 um), which no strap of the pitch
+crosses, and M6 pieces across it, and ends the pair at the first M6 strap past the halos.
+Three grid builds of the floorplan database (``pdngen`` alone, after the tap cells, outside
+the flow) showed it: with the partitions' grid left out the pair is gone, with their halo at
+0.5 um the straps of the pitch stand at the channel's edges and the pair is gone, and with
+untrimmed shapes the pair is as short as before. Every strap of the pitch crosses the spine
+whole, and the pair feeds no cell, since the channel is a placement blockage. Nothing
+was changed.

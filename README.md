@@ -100,9 +100,10 @@ Open: nothing in `signoff/pending`.
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
 at sign-off) is over its 50 ps share of the 120 ps budget, which the whole tree meets; the die
-keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um; the M7
-supply pair at x = 295.6 um stops short of the spine, as the grid generator laid it, for a
-cause not looked into; the own IR check with 0.2 activity on every net and no workload, a
+keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um; the short
+M7 supply pair at x = 295.6 um is one that the grid generator adds off the pitch in the
+channel between the partitions' halos (record *Top grid at the partitions' supply pins*), and
+the straps of the pitch are complete; the own IR check with 0.2 activity on every net and no workload, a
 case that is not the specification's, reads 0.991% on the new grid (1.143% on release 1.0's),
 at clock leaf buffers beside the result macros, within 0.01 point of the top's 1% share.
 
