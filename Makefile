@@ -11,6 +11,15 @@ build/stamps/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 .PHONY: FORCE
 
+# install places of the layout flow and of the Python with KLayout's module on the build
+# machine, where its environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
+$(error no layout flow at FLOW_HOME=$(FLOW_HOME))
+endif
+
 include tools/tools.mk
 
 SIGNOFF := signoff run -j 4
