@@ -109,8 +109,9 @@ at clock leaf buffers beside the result macros, within 0.01 point of the top's 1
 
 ## Building
 
-The project needs the sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with
-its ASAP7 platform, and the synthesis, layout, simulation and equivalence programs that
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`, by
+default `/opt/orfs/flow`) with its ASAP7 platform, a Python with KLayout's module
+(`$PYTHON_EXE`), and the synthesis, layout, simulation and equivalence programs that
 [tools/README.rst](tools/README.rst) names, with the step that each of them runs.
 
 | Command | What it does |
