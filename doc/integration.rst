@@ -357,17 +357,16 @@ undefined, so software writes the tables again afterwards.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are M7 straps that run north-south over the die, 68 of each, 0.544 um
-wide at a pitch of 10.576 um, with ``VSS`` 0.128 um west of ``VDD``; the first ``VSS`` strap
-starts at x = 4.688 um. A 69th pair at x = 295.6 um lies off that pitch. The grid generator
-adds it in the 7.7 um between the halos of the two partitions of each row, which no strap of
-the pitch crosses, and it runs from the die's edge only to the first M6 strap of the spine
-(y = 110.1 and 244.4 um). The chip's grid connects to them from above.
-The same straps land on the partitions' M6 supply pins, with arrays of 3 x 7 V6 cuts at
-each crossing, and the 0.128 um gap of one pair lies on the middle of each partition column
-(x = 153.360 and 438.912 um), so that each net crosses every partition supply pin within
-0.064 um of its middle. The top's own cells have M1 and M2 rails and M5 and M6 straps beneath them
-(``flow/mfib/pdn.tcl``).
+``VDD`` and ``VSS`` are M7 straps that run north-south over the die, 68 of each, 0.544 um wide
+at a pitch of 10.576 um, with ``VSS`` 0.128 um west of ``VDD``; the first ``VSS`` strap starts
+at x = 4.688 um. A 69th pair at x = 295.6 um lies off that pitch. The grid generator adds it
+in the 7.7 um between the halos of the two partitions of each row, which no strap of the pitch
+crosses, and it runs from the die's edge only to the first M6 strap of the spine (y = 110.1
+and 244.4 um). The chip's grid connects to them from above. The same straps land on the
+partitions' M6 supply pins, with arrays of 3 x 7 V6 cuts at each crossing, and the 0.128 um
+gap of one pair lies on the middle of each partition column (x = 153.360 and 438.912 um), so
+that each net crosses every partition supply pin within 0.064 um of its middle. The top's own
+cells have M1 and M2 rails and M5 and M6 straps beneath them (``flow/mfib/pdn.tcl``).
 
 The specification allows a static drop of 3% of each rail, measured from these pins. Since
 the drops of the two levels add, it is shared out as below. The drop of the chip's grid

@@ -2,14 +2,14 @@ Top IR drop, own check
 ======================
 
 The sign-off readings below, and the ``tool:`` rows that held them, were closed by the top's
-grid change of commit 035279f, which puts a crossing of each net within 0.064 um of the
-middle of every partition supply pin and fills each crossing with 3 x 7 cuts: the command then reads 0.75%
-on each rail (record *Top grid at the partitions' supply pins*). The ``tool:`` rows called
-the reading a fault of the command's model; it was the top's grid that fell short, with too
-few cuts too far from the node where the command takes each pin's current in. The own check
-stays as a second reading: on the new grid it reads 0.598% on VDD and 0.614% on VSS with the
-workload, and 0.991% and 0.972% with 0.2 on every net (PASS, at clock leaf buffers beside the
-result macros). The figures below are those of the earlier grid.
+grid change of commit 035279f, which puts a crossing of each net within 0.064 um of the middle
+of every partition supply pin and fills each crossing with 3 x 7 cuts: the command then reads
+0.75% on each rail (record *Top grid at the partitions' supply pins*). The ``tool:`` rows
+called the reading a fault of the command's model; it was the top's grid that fell short, with
+too few cuts too far from the node where the command takes each pin's current in. The own
+check stays as a second reading: on the new grid it reads 0.598% on VDD and 0.614% on VSS with
+the workload, and 0.991% and 0.972% with 0.2 on every net (PASS, at clock leaf buffers beside
+the result macros). The figures below are those of the earlier grid.
 
 The sign-off command reads the top's static drop at about 4% on each rail against the top's
 1% share (``mfib:ir`` and ``mfib_b:ir`` in ``signoff/pending``). It sets each partition's

@@ -83,8 +83,8 @@ Closed:
   routed utilization;
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
   timed in layout; the flow gate passes at both levels with no pending row;
-- the top's static IR drop at sign-off, 0.75% on each rail at revision A against its 1%
-  share, by M7 strap pairs that straddle the middle of every partition supply pin and V6
+- the top's static IR drop at sign-off, 0.75% on each rail at revision A against its 1% share,
+  by M7 straps that cross every partition supply pin within 0.064 um of its middle and V6
   arrays of 3 x 7 cuts (record *Top grid at the partitions' supply pins*), where release 1.0
   read about 4% and listed it as a `tool:` row;
 - the partition and the top of both revisions, the flat clock tree and flat timing across
@@ -100,12 +100,13 @@ Open: nothing in `signoff/pending`.
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
 at sign-off) is over its 50 ps share of the 120 ps budget, which the whole tree meets; the die
-keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um; the short
-M7 supply pair at x = 295.6 um is one that the grid generator adds off the pitch in the
-channel between the partitions' halos (record *Top grid at the partitions' supply pins*), and
-the straps of the pitch are complete; the own IR check with 0.2 activity on every net and no workload, a
-case that is not the specification's, reads 0.991% on the new grid (1.143% on release 1.0's),
-at clock leaf buffers beside the result macros, within 0.01 point of the top's 1% share.
+keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um; the short M7
+supply pair at x = 295.6 um is one that the grid generator adds off the pitch in the channel
+between the partitions' halos (record *Top grid at the partitions' supply pins*), and the
+straps of the pitch are complete; the own IR check with 0.2 activity on every net and no
+workload, a case that is not the specification's, reads 0.991% on the new grid (1.143% on
+release 1.0's), at clock leaf buffers beside the result macros, within 0.01 point of the top's
+1% share.
 
 ## Building
 
