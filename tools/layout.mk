@@ -29,8 +29,8 @@ $(1)_ORFS = env -u MAKEFLAGS -u MAKELEVEL $$(MAKE) --no-print-directory -f $$(FL
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1)/orfs \
   OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(LAYOUT_THREADS) SDC_FILE=$$(abspath $(3))
 $(1)_MEMORY_LEF = $$(ASAP7)/lef/$(4).lef
-# every stage reads the level's settings and constraints
-$(1)_SETTINGS = flow/$(1)/config.mk $(3) $(3:_flow.sdc=_func.sdc) $$($(1)_VIEWS)
+# every stage reads the level's settings, constraints and floorplan plan
+$(1)_SETTINGS = flow/$(1)/config.mk $(3) $(3:_flow.sdc=_func.sdc) $$($(1)_VIEWS) build/$(1)/floorplan.tcl
 
 build/$(1)/floorplan.mk: $$(call content,$(2) flow/floorplan.py $(5))
 	mkdir -p build/$(1)
@@ -141,9 +141,10 @@ endef
 PART_VIEWS = build/mfib_part/views/mfib_part.lef $(foreach corner,SS TT FF,build/mfib_part/views/mfib_part_$(corner).lib)
 mfib_VIEWS = $(PART_VIEWS) build/mfib_part/final.gds
 build/%/floorplan.json: build/%/floorplan.mk ;
+build/%/floorplan.tcl: build/%/floorplan.mk ;
 
 $(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,,,))
-$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef,top,--partition build/mfib_part/floorplan.json,build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef,build/mfib_part/views/mfib_part_SS.lib,build/mfib_part/views/mfib_part_FF.lib,build/mfib_part/final.gds))
+$(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef build/mfib/memories.txt,top,--partition build/mfib_part/floorplan.json --memories $(TOP_MEMORIES),build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef,build/mfib_part/views/mfib_part_SS.lib,build/mfib_part/views/mfib_part_FF.lib,build/mfib_part/final.gds))
 
 PART_VIEW_STAGE ?= 6_final
 PART_VIEW_TREE = $(if $(filter 2_% 3_%,$(PART_VIEW_STAGE)),0,1)
