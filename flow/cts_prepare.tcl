@@ -106,6 +106,32 @@ dict for { group sinks } $groups {
   dict set taps $group [list [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]]
 }
 
+# Where the plan gives a tap line free of macros (between stacked macros, or along the channel of
+# rotated ones), the trunk runs on it, and a tap that falls on a macro or its halo moves onto it.
+if { [dict exists $::floorplan tap_line] } {
+  set ::centre_y [dict get $::floorplan tap_line]
+  lassign [dict get $::floorplan macro_size] memory_width memory_height
+  set halo [dict get $::floorplan halo]
+  foreach slot [dict get $::floorplan slots] {
+    set across $memory_width
+    set along $memory_height
+    if { [lsearch {R90 R270 MXR90 MYR90} [dict get $slot orient]] >= 0 } {
+      set across $memory_height
+      set along $memory_width
+    }
+    set x0 [expr { [dict get $slot x] - $halo }]
+    set x1 [expr { [dict get $slot x] + $across + $halo }]
+    set y0 [expr { [dict get $slot y] - $halo }]
+    set y1 [expr { [dict get $slot y] + $along + $halo }]
+    dict for { group place } $taps {
+      lassign $place x y
+      if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        dict set taps $group [list $x $::centre_y]
+      }
+    }
+  }
+}
+
 # trunk: north through the west strip to the spine centre line, then east to the last tap
 set pin_xs [lmap iterm $partition_clocks { lindex [pin_center $iterm] 0 }]
 set tap_xs [lmap { group place } $taps { lindex $place 0 }]

@@ -27,6 +27,9 @@ HOLD_BUFFER_CELL = "BUFx2_ASAP7_75t_L"
 PIN_TRACK = 0.048
 MACRO_Y_GRID = 0.048
 MACRO_ROW_GAP = 0.48
+PIN_OFFSET = 0.012
+M5_TRACK_OFFSET = 0.012
+M4_TRACK_OFFSET = 0.012
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 PARTITION_COLUMNS = 5
@@ -470,6 +473,9 @@ def top(arguments, masters):
     own = [(m, n, p) for m, n, p in instances if m != part["design"]]
     cell_area, registers = cell_areas(masters, own)
     routed = grown(cell_area)
+    arrangement = arguments.memories
+    keepout = (ram_width + 2 * HALO) * (ram_height + 2 * HALO)
+    extra = []
 
     # spine height from the east-west wires and the cells that live there
     block_inputs = sum(w for name, (d, w) in part_ports(part).items() if d == "input")
@@ -478,23 +484,56 @@ def top(arguments, masters):
     tracks_per_um = sum(1.0 / pitch for pitch in SPINE_LAYERS.values()) * (1.0 - SPINE_POWER_SHARE)
     spine_for_wires = east_west_wires / (SPINE_ROUTING_SHARE * tracks_per_um)
 
-    # east region: result macros in facing pairs, channels between, response rows at the pins
     ram_channel = MIN_ROW_LENGTH + ROW_MARGIN
     response_rows = MIN_ROW_LENGTH + ROW_MARGIN
-    east_width = (HALO + 2 * (ram_width + HALO + ram_channel + HALO + ram_width) + HALO + response_rows)
+    pair_width = ram_width + HALO + ram_channel + HALO + ram_width
+    spine_for_memories = 0.0
+    if arrangement == "row":
+        # east region: the four result macros upright in one row, facing pairs, response rows at the pins
+        east_width = HALO + 2 * pair_width + HALO + response_rows
+    elif arrangement == "column":
+        # east region: the two facing pairs upright, one above the other, flush with the core's edges
+        east_width = HALO + pair_width + HALO + response_rows
+        spine_for_memories = 2 * ram_height + 2 * HALO - 2 * part_height
+    else:
+        # spine: the macros rotated, a bank's pair below and above a shared channel that their pins face
+        east_width = response_rows
+        read_nets, write_nets = [], []
+        for master, _, pins in own:
+            if is_macro(masters, master):
+                read_nets += [net for pin, net in pins.items() if pin.startswith("rd_out")]
+                write_nets += [net for pin, net in pins.items() if pin.startswith("wd_in")]
+        drivers, loads = graph(masters, own)
+        read_logic, data_registers = forward(masters, own, loads, read_nets)
+        write_logic = backward(masters, own, drivers, write_nets)
+        datapath_area = sum(master_area(masters, scan_master(own[i][0])) for i in read_logic | data_registers | write_logic)
+        hold_area = (len(rams) * macro_inputs(masters, ram_master)
+                     * HOLD_BUFFERS_PER_MACRO_INPUT * master_area(masters, HOLD_BUFFER_CELL))
+        channel_for_cells = (grown(datapath_area) + hold_area) / 2 / (TOP_UTILIZATION * ram_height)
+        # every pin of both macros turns east or west in the channel
+        macro_pins = len(masters[ram_master]["pins"])
+        channel_for_wires = 2 * macro_pins / (SPINE_ROUTING_SHARE * tracks_per_um)
+        ram_channel = snap_up(max(channel_for_cells, channel_for_wires), ROW_HEIGHT)
+        stack_height = 2 * ram_width + 4 * HALO + ram_channel
+        # over the macros only M6 runs east-west
+        crossing = SPINE_ROUTING_SHARE * (1.0 - SPINE_POWER_SHARE) / SPINE_LAYERS["M6"] * stack_height
+        spine_for_wires = stack_height + max(0.0, east_west_wires - crossing) / (SPINE_ROUTING_SHARE * tracks_per_um)
+        extra += [("macro pins facing a channel, each", macro_pins),
+                  ("macro channel for cells / wires (um)", "%.3f / %.3f" % (channel_for_cells, channel_for_wires)),
+                  ("macro pair with its halos (um)", "%.3f" % stack_height)]
     west_width = MIN_ROW_LENGTH + ROW_MARGIN
     partitions_width = 2 * part_width + TOP_CHANNEL
     core_width_guess = west_width + partitions_width + east_width
 
     spine_for_cells = 0.0
-    fixed_area = ((west_width + east_width) * (2 * part_height) - 4 * (ram_width + 2 * HALO) * (ram_height + 2 * HALO))
+    fixed_area = ((west_width + east_width) * (2 * part_height) - 4 * keepout)
     remaining = routed / TOP_UTILIZATION - fixed_area
     if remaining > 0:
         spine_for_cells = remaining / core_width_guess
     spine_for_aspect = (core_width_guess + 2 * CORE_MARGIN) / TOP_ASPECT - 2 * CORE_MARGIN - 2 * part_height
-    spine = snap_up(max(spine_for_wires, spine_for_cells, spine_for_aspect), HEIGHT_GRID)
+    spine = snap_up(max(spine_for_wires, spine_for_cells, spine_for_aspect, spine_for_memories), HEIGHT_GRID)
     core_height = 2 * part_height + spine
-    if core_height < ram_height + 2 * HALO:
+    if arrangement != "spine" and core_height < ram_height + 2 * HALO:
         sys.exit("floorplan: result macros taller than the die")
     die_height = snap_up(core_height + 2 * CORE_MARGIN, HEIGHT_GRID)
     die_width = snap_up(core_width_guess + 2 * CORE_MARGIN, WIDTH_GRID)
@@ -514,21 +553,49 @@ def top(arguments, masters):
     south_y_spine = south_y + part_height
     north_y_spine = north_y
 
-    # result macros centred on the spine, bank pairs facing across their channels
-    ram_y = round(snap_down((south_y_spine + north_y_spine) / 2 - ram_height / 2, MACRO_Y_GRID), 3)
-    x = east_x + part_width + HALO
     ram_slots = []
-    for bank in range(2):
-        ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "MY", "bank": bank})
-        x += ram_width + HALO + ram_channel + HALO
-        ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "R0", "bank": bank})
-        x += ram_width
+    if arrangement == "row":
+        # result macros centred on the spine, bank pairs facing across their channels
+        ram_y = round(snap_down((south_y_spine + north_y_spine) / 2 - ram_height / 2, MACRO_Y_GRID), 3)
+        x = east_x + part_width + HALO
+        for bank in range(2):
+            ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "MY", "bank": bank})
+            x += ram_width + HALO + ram_channel + HALO
+            ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "R0", "bank": bank})
+            x += ram_width
+    elif arrangement == "column":
+        # bank 0 on the south edge, bank 1 on the north edge
+        x = east_x + part_width + HALO
+        for bank, y in ((0, snap_up(core[1], MACRO_Y_GRID)), (1, snap_down(core[3] - ram_height, MACRO_Y_GRID))):
+            ram_slots.append({"x": round(x, 3), "y": round(y, 3), "orient": "MY", "bank": bank})
+            ram_slots.append({"x": round(x + ram_width + HALO + ram_channel + HALO, 3), "y": round(y, 3),
+                              "orient": "R0", "bank": bank})
+        extra += [("gap between the stacked pairs (um)", "%.3f" % (ram_slots[2]["y"] - ram_slots[0]["y"] - ram_height))]
+    else:
+        # channel centred on the spine in whole rows; the macros' pin centres on M4 and M5 tracks
+        channel_low = core[1] + snap_nearest((south_y_spine + north_y_spine) / 2 - ram_channel / 2 - core[1], ROW_HEIGHT)
+        channel_high = channel_low + ram_channel
+        low_y = snap_down(channel_low - HALO - PIN_OFFSET - M4_TRACK_OFFSET, PIN_TRACK) + M4_TRACK_OFFSET + PIN_OFFSET - ram_width
+        high_y = snap_up(channel_high + HALO + PIN_OFFSET - M4_TRACK_OFFSET, PIN_TRACK) + M4_TRACK_OFFSET - PIN_OFFSET
+        # bank 1 ends a halo west of the east partitions' edge, bank 0 two halos west of bank 1; below
+        # the channel the pins face north (MYR90), above it south (R90), both with rd_out at the east end
+        x_end = east_x + part_width - HALO
+        for bank in (1, 0):
+            x = x_end - ram_height
+            ram_slots.append({"x": on_pin_tracks(x, "MYR90", ram_height), "y": round(low_y, 3), "orient": "MYR90",
+                              "bank": bank})
+            ram_slots.append({"x": on_pin_tracks(x, "R90", ram_height), "y": round(high_y, 3), "orient": "R90",
+                              "bank": bank})
+            x_end = x - 2 * HALO
+        ram_slots.sort(key=lambda slot: (slot["bank"], slot["orient"] != "MYR90"))
+        extra += [("macro channel (um)", "%.3f" % ram_channel),
+                  ("macros from x (um)", "%.3f" % min(s["x"] for s in ram_slots)),
+                  ("macros at y (um)", "%.3f and %.3f" % (low_y, high_y))]
     column_gap = [round(west_x + part_width, 3), core[1], round(east_x, 3), core[3]]
     blockages = [[column_gap[0], core[1], column_gap[2], round(south_y_spine, 3)],
                  [column_gap[0], round(north_y_spine, 3), column_gap[2], core[3]]]
 
-    free_area = ((core[2] - core[0]) * (core[3] - core[1]) - 4 * part_width * part_height
-                 - 4 * (ram_width + 2 * HALO) * (ram_height + 2 * HALO))
+    free_area = ((core[2] - core[0]) * (core[3] - core[1]) - 4 * part_width * part_height - 4 * keepout)
     # scan pins of a partition stand below its column, those of the top's chains spread along the edge
     columns = {}
     for master, name, pins_of in instances:
@@ -538,7 +605,7 @@ def top(arguments, masters):
                 if net.startswith("scan_"):
                     columns[net] = (place["x"], place["x"] + part_width)
     pins = top_pins(ports, die_width, die_height, columns, core)
-    report("top %s" % arguments.top, [
+    report("top %s, result macros: %s" % (arguments.top, arrangement), [
         ("standard cells", len(own) - len(rams)),
         ("registers", registers),
         ("cell area with scan flops (um2)", "%.1f" % cell_area),
@@ -548,7 +615,9 @@ def top(arguments, masters):
         ("spine height for wires (um)", "%.3f" % spine_for_wires),
         ("spine height for cells (um)", "%.3f" % spine_for_cells),
         ("spine height for a %.0f:1 die (um)" % TOP_ASPECT, "%.3f" % spine_for_aspect),
+        ("spine height for the macros (um)", "%.3f" % spine_for_memories),
         ("spine height (um)", "%.3f" % spine),
+    ] + extra + [
         ("west strip width (um)", "%.3f" % west_width),
         ("channel between partition columns (um)", "%.3f" % (east_x - west_x - part_width)),
         ("east region width (um)", "%.3f" % east_width),
@@ -560,7 +629,7 @@ def top(arguments, masters):
         ("utilization planned at routing (%)", "%.1f" % (100 * routed / free_area)),
     ])
     names = sorted(blocks, key=block_order)
-    return {
+    plan = {
         "level": "top",
         "design": arguments.top,
         "die": [0.0, 0.0, round(die_width, 3), round(die_height, 3)],
@@ -586,6 +655,18 @@ def top(arguments, masters):
         "scan_chains": 8,
         "max_chain_length": 1600,
     }
+    if arrangement == "column":
+        plan["tap_line"] = round((ram_slots[0]["y"] + ram_height + ram_slots[2]["y"]) / 2, 3)
+    if arrangement == "spine":
+        plan["memory_channel"] = [core[0], round(channel_low, 3), core[2], round(channel_high, 3)]
+        plan["tap_line"] = round((channel_low + channel_high) / 2, 3)
+    return plan
+
+
+# the memory's pin centres sit 0.012 um above a 0.048 um pitch; rotated, they land on M5 tracks
+def on_pin_tracks(x, orient, length):
+    first = PIN_OFFSET if orient in ("R270", "MXR90") else length - PIN_OFFSET
+    return round(snap_down(x + first - M5_TRACK_OFFSET, PIN_TRACK) + M5_TRACK_OFFSET - first, 3)
 
 
 def block_order(name):
@@ -681,6 +762,9 @@ def main():
     parser.add_argument("outdir")
     parser.add_argument("--top", required=True)
     parser.add_argument("--partition", help="floorplan.json of the partition")
+    parser.add_argument("--memories", choices=["row", "column", "spine"], default="row",
+                        help="the top's result macros: upright in one row or in one column east of the partitions, "
+                             "or rotated in the spine")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
     lefs = []

@@ -246,18 +246,24 @@ def check_macros(check, plan, design, sizes):
     check.expect(not misplaced, "macros off plan: %s" % "; ".join(misplaced[:4]))
 
     # pin edges face rows, never another macro or the core edge
+    halo = plan["halo"]
     for name in macros:
         component = design["components"][name]
         box = box_of(component, sizes)
-        pins_west = component["orient"] in ("N", "FS")
-        edge_x = box[0] if pins_west else box[2]
-        probe = [edge_x - 3.0, box[1] + 1.0, edge_x, box[3] - 1.0] if pins_west else [edge_x, box[1] + 1.0, edge_x + 3.0, box[3] - 1.0]
-        halo = plan["halo"]
-        probe = [probe[0] - halo, probe[1], probe[2] - halo, probe[3]] if pins_west else \
-            [probe[0] + halo, probe[1], probe[2] + halo, probe[3]]
-        rows = [row for row in design["rows"] if probe[1] <= row[1] <= probe[3] and row[0] < probe[2] and row[2] > probe[0]]
-        check.expect(len(rows) * ROW_HEIGHT >= 0.5 * (probe[3] - probe[1]),
-                     "the pin edge of %s faces no rows" % name)
+        edge = {"N": "west", "FS": "west", "FN": "east", "S": "east", "W": "south", "FW": "south", "E": "north",
+                "FE": "north"}[component["orient"]]
+        if edge in ("west", "east"):
+            edge_x = box[0] - halo - 3.0 if edge == "west" else box[2] + halo
+            probe = [edge_x, box[1] + 1.0, edge_x + 3.0, box[3] - 1.0]
+            rows = [row for row in design["rows"] if probe[1] <= row[1] <= probe[3] and row[0] < probe[2] and row[2] > probe[0]]
+            facing = len(rows) * ROW_HEIGHT >= 0.5 * (probe[3] - probe[1])
+        else:
+            edge_y = box[1] - halo - 3.0 if edge == "south" else box[3] + halo
+            probe = [box[0] + 1.0, edge_y, box[2] - 1.0, edge_y + 3.0]
+            rows = [row for row in design["rows"] if probe[1] <= row[1] <= probe[3]
+                    and min(row[2], probe[2]) - max(row[0], probe[0]) >= 0.9 * (probe[2] - probe[0])]
+            facing = len(rows) * ROW_HEIGHT >= 0.5 * (probe[3] - probe[1])
+        check.expect(facing, "the pin edge of %s faces no rows" % name)
 
     for place in plan.get("partitions", []):
         component = design["components"].get(place["name"])
@@ -279,7 +285,8 @@ def check_macros(check, plan, design, sizes):
 
 
 def def_orient(orient):
-    return {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}.get(orient, orient)
+    return {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW",
+            "MYR90": "FE"}.get(orient, orient)
 
 
 def natural(name):

@@ -28,7 +28,12 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [dict get $
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# result memories: their M4 supply bars meet M5 straps
+# result memories: their M4 supply bars meet M5 straps when they stand upright; rotated, the bars
+# run north-south beside the M5 straps, so the M6 straps cross them through stacked vias
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [dict get $::floorplan macro_master] \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid memories -layers {M4 M5}
+if { [dict exists $::floorplan memory_channel] } {
+  add_pdn_connect -grid memories -layers {M4 M6}
+} else {
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
