@@ -20,16 +20,17 @@ ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
 $(error no layout flow at FLOW_HOME=$(FLOW_HOME))
 endif
 
-include tools/tools.mk
-
-SIGNOFF := signoff run -j 4
-
 # Arrangement of the top's result macros (flow/floorplan.py --memories): row, release 1.1's, is the
 # default; column and spine are the compact outlines of the record "Compact top outline".
 TOP_MEMORIES ?= row
+
+include tools/tools.mk
+
 build/mfib/memories.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(TOP_MEMORIES) | cmp -s - $@ 2>/dev/null || echo $(TOP_MEMORIES) > $@
+
+SIGNOFF := signoff run -j 4
 
 .PHONY: all synth-part synth-top layout-part layout-top floorplan-check bench bench-top bench-part mutants mutants-top mutants-part \
   early early-part early-top ci signoff own-checks xcheck xcheck-netlist enable-check scan-shift vt-share
