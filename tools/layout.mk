@@ -141,7 +141,8 @@ endef
 PART_VIEWS = build/mfib_part/views/mfib_part.lef $(foreach corner,SS TT FF,build/mfib_part/views/mfib_part_$(corner).lib)
 mfib_VIEWS = $(PART_VIEWS) build/mfib_part/final.gds
 build/%/floorplan.json: build/%/floorplan.mk ;
-build/%/floorplan.tcl: build/%/floorplan.mk ;
+# named, so that make does not delete the plan as an intermediate file
+build/mfib_part/floorplan.tcl build/mfib/floorplan.tcl: %/floorplan.tcl: %/floorplan.mk ;
 
 $(eval $(call layout_level,mfib_part,$(PART_NETLIST),$(PART_SDC),fakeram7_64x256,,partition,,,,,))
 $(eval $(call layout_level,mfib,$(TOP_NETLIST),$(TOP_SDC),fakeram7_2048x39,build/mfib_part/floorplan.json build/mfib_part/views/mfib_part.lef build/mfib/memories.txt,top,--partition build/mfib_part/floorplan.json --memories $(TOP_MEMORIES),build/mfib_part/views/mfib_part.lef,--lef build/mfib_part/views/mfib_part.lef,build/mfib_part/views/mfib_part_SS.lib,build/mfib_part/views/mfib_part_FF.lib,build/mfib_part/final.gds))
