@@ -564,12 +564,14 @@ def top(arguments, masters):
             ram_slots.append({"x": round(x, 3), "y": ram_y, "orient": "R0", "bank": bank})
             x += ram_width
     elif arrangement == "column":
-        # bank 0 on the south edge, bank 1 on the north edge
+        # bank 0 on the south edge, bank 1 on the north edge mirrored about x, so that the clock and
+        # address pins of both pairs lie near the middle, where the trunk and the merge are
         x = east_x + part_width + HALO
-        for bank, y in ((0, snap_up(core[1], MACRO_Y_GRID)), (1, snap_down(core[3] - ram_height, MACRO_Y_GRID))):
-            ram_slots.append({"x": round(x, 3), "y": round(y, 3), "orient": "MY", "bank": bank})
+        for bank, y, orients in ((0, snap_up(core[1], MACRO_Y_GRID), ("MY", "R0")),
+                                 (1, snap_down(core[3] - ram_height, MACRO_Y_GRID), ("R180", "MX"))):
+            ram_slots.append({"x": round(x, 3), "y": round(y, 3), "orient": orients[0], "bank": bank})
             ram_slots.append({"x": round(x + ram_width + HALO + ram_channel + HALO, 3), "y": round(y, 3),
-                              "orient": "R0", "bank": bank})
+                              "orient": orients[1], "bank": bank})
         extra += [("gap between the stacked pairs (um)", "%.3f" % (ram_slots[2]["y"] - ram_slots[0]["y"] - ram_height))]
     else:
         # channel centred on the spine in whole rows; the macros' pin centres on M4 and M5 tracks
