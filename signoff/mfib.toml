@@ -6,6 +6,11 @@ synth = "build/mfib/synth.v"
 def = "build/mfib/final.def"
 gds = "build/mfib/final.gds"
 
+# the compact top's outline: at most 200,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 200000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mfib_func.sdc"]

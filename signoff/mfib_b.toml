@@ -31,6 +31,11 @@ workload = "test=workload +period_ns=0.7407"
 figure = "period_ns"
 max = 0.74074
 
+# the compact top's outline: at most 200,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 200000
+
 # The ECO resizes, swaps Vt and adds buffers, and no other change of the frozen layout is allowed:
 # no start cell moves or goes, and the clock tree keeps its cells, places and sinks. Each round
 # places fill and decap cells again beside the cells that it changes; the placement check does
