@@ -4,8 +4,11 @@ Crossbill-MFIB design review
 The architecture was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Findings DR1 to DR9 came
-from the first review and R10 to R12 from a second review of the corrected architecture. Each fix
-is part of *Crossbill-MFIB specification* or *Crossbill-MFIB interface*. A check marked
+from the first review and R10 to R12 from a second review of the corrected architecture.
+R15 to R24 came from a review of a compact top outline, in which the result macros lie rotated
+in the spine; that outline was then laid out and could not be routed (R18), so it is not the
+default, as the record *Compact top outline* describes. Each other fix is part of
+*Crossbill-MFIB specification* or *Crossbill-MFIB interface*. A check marked
 planned does not exist yet. The figures named here are those of the runs recorded under
 ``runs/``.
 
@@ -141,8 +144,102 @@ planned does not exist yet. The figures named here are those of the runs recorde
        and to every SI pin, proved by the equivalence runs with ``scan_en`` at 0.
      - Flat timing in both modes (``make flat-timing``) and the sign-off exceptions and
        crossings checks.
+   * - R15
+     - Compact outline: the plan said top wires cross the rotated result macros only on M6,
+       east-west. Wires that end at partition pins inside the macro zone (x 236.6 to 573.8
+       um) could then not leave M6, and each 14.3 um band beside the macros would carry
+       about 450 wires against 390 tracks.
+     - serious
+     - M5 and M7 also cross the macros north-south, since the macros block M1 to M4 only.
+       The zone then offers 1,157 half-used tracks for 758 wires.
+     - Global route of the compact outline: it stopped at pin access before routing (R18),
+       so this was not measured.
+   * - R16
+     - Compact outline: the track count treats M2 and M4 like M6, but buffered M4 costs
+       about 0.81 ps/um and M2 about 1.21 ps/um at SS against 0.6 on M6. The ``cmd_`` run
+       from the west strip to the north-east partition's ``cmd_`` pins (about 466 um) on M4
+       needs about 467 ps against the 420 ps boundary stage.
+     - serious
+     - None in the floorplan. The partition columns stand where they stood in release 1.1,
+       so the ``cmd_`` and ``rtn_`` runs keep the lengths that the routed release met, and
+       the placement and repairs buffer them.
+     - Placed timing of the compact outlines (record *Compact top outline*): +59.9 and +36.9
+       ps at 769.2 and 740.7 ps with the macros in the spine.
+   * - R17
+     - Compact outline: the merge was to sit between the two partition columns' ``rtn_``
+       pins, at x of about 290 to 302 um, which lies inside bank 0, with the north and
+       south winners 55.4 um apart across it.
+     - serious
+     - The merge and the read bus OR are placed by the timing-driven placer in the spine
+       west of bank 0 and in the bands and channel beside the macros.
+     - The cells-by-unit picture of the placed compact outline (record *Compact top
+       outline*).
+   * - R18
+     - Compact outline: R90 above the channel and R270 below it reverse each other's pin
+       order, which put the lower macros' ``rd_out`` 339 um from the east strip (about 530
+       ps against the 500 ps stage) and 199 wires through the channel's tightest section
+       against 184 tracks. Rotating a macro whose pins are M4 squares on one edge also puts
+       them on a horizontal edge, where a via pad runs along the edge into the macro's M4
+       obstruction.
+     - serious
+     - The lower macros were turned to MYR90, so both put ``rd_out`` at the east end, and
+       every pin centre was put on an M4 and an M5 track. The router then still found no
+       access point on any of the 368 macro signal pins, nor did OpenROAD's own router on
+       the same layout: the kit's only V4 via has its M4 pad along M4's direction, which
+       on a rotated macro runs along the pin edge into the obstruction. The rotated
+       arrangement is therefore not used.
+     - Record *Compact top outline*, first and second attempts.
+   * - R19
+     - Compact outline: the plan gave 131 pins a macro at 0.048 um. The LEF has 92 signal
+       pins, 1.776 um apart, and the two orientations need different origins to put them on
+       M5 tracks.
+     - minor
+     - The floorplan script counts the pins from the LEF and places each macro so that its
+       own pin centres lie on M5 tracks (and, after R18, on M4 tracks).
+     - The floorplan report of the compact outline (``--memories spine``).
+   * - R20
+     - Compact outline: a V4 on a rotated macro's 0.024 um pin needs an M4 pad past the
+       pin, which lands on the macro's obstruction or near a supply bar end.
+     - minor
+     - See R18; this is the cause that the router then reported.
+     - Record *Compact top outline*.
+   * - R21
+     - Compact outline: the plan's dimensions did not add up (2 x 105.8 + 84.2 is not
+       298.1, strips of 15.1 um do not give 592.3 um), since the core margins and the grid
+       snapping were left out.
+     - minor
+     - The floorplan report prints the strips, the column channel, the core margins of
+       1.08 um and the snapped die; the record quotes it.
+     - The floorplan report (``build/mfib/floorplan.log``).
+   * - R22
+     - The clock table gave 610 ps of insertion through the hierarchy, while the text put
+       the top's latest register at 629.5 ps, so the margin to 640 ps was 10.5 ps, not 30.
+     - minor
+     - The table gives the planned split; the measured insertion and skew stand in the run
+       records, against the limit.
+     - The own clock report (``make clock-report``) at every run.
+   * - R23
+     - A reset from one synchronizer reaches the far corner of the north-east partition
+       about 429 um away, about 450 ps with its buffer tree against 420 ps.
+     - minor
+     - None needed: one reset register stands at each partition's reset pin (Reset
+       section of the specification), and each partition distributes its own reset.
+     - Sign-off timing of both levels and flat timing across the hierarchy.
+   * - R24
+     - The floorplan section as reviewed did not derive the partition outline or its 62%
+       utilization.
+     - minor
+     - The partition outline is derived in the Partition layout section, which the
+       compact outline leaves unchanged.
+     - The floorplan check's routed utilization of the partition (62.6%).
 
 The reviews recomputed the following and found them sound: the field and port widths, the
 4,112 entries and 44 macros, write ordering through the idle slot, the tie and RPF rules,
 the read-modify-write slack, the die shape, the pin counts, the spine wiring, the IR split,
 the scan chain lengths and the level sizes against what the sign-off command fits.
+The review of the compact outline found sound its area and shape (176,544 um\ :sup:`2` at
+1.99:1, columns 11.7 um apart), the cells of the macro channels (0.8 um of rows at 55%), five
+hold buffers a macro input (about 39 ps of hold needed at FF), the clock trunk (about 315 ps
+to the farthest partition tap, 69.5 ps of flat skew), the grid over rotated macros (about 0.5
+mV), the scan chains (1,172 flops at the longest) and the scan and reset wires to the south
+edge.

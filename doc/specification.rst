@@ -214,6 +214,17 @@ because two upright macros stacked (333.2 um) nearly fill the die's height. The 
 RPF check and the response register take the rest of the east region, north and south of the
 macro row and next to the east edge.
 
+The floorplan script also lays out two compact arrangements of the result macros (``make
+TOP_MEMORIES=column`` or ``spine``), neither of which is the default. In ``column`` the two
+facing pairs stand one above the other in one column east of the partitions, the northern
+pair mirrored about the x axis so that its clock and address pins face the middle; the die is
+656.2 x 341.3 um (1.92:1). In ``spine`` the macros lie rotated in the spine's eastern half,
+each bank's pair below and above a shared channel that both pin edges face, with every pin
+centre on an M4 and an M5 track; the die is 592.3 x 298.1 um (1.99:1). A rotated macro's pins
+cannot be routed in this kit, since the only V4 via has its M4 pad along M4's direction, which
+on a rotated macro runs along the pin edge into the macro's M4 obstruction. The record
+*Compact top outline* gives both layouts' figures.
+
 Partition layout
 ~~~~~~~~~~~~~~~~
 
