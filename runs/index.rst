@@ -38,6 +38,8 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-25  035279f   mfib       routed, grid     +35.7      0        +3.4     145      0     n/a       2026-12-25-top-grid.rst
 2026-12-25  c1cb163   mfib_part  sign-off, PASS   +7.1       0        +0.6     2,449    0     7,029     2026-12-25-release.rst
 2026-12-25  c1cb163   mfib       sign-off, PASS   +44.7      0        +3.3     145      0     4,999     2026-12-25-release.rst
+2026-12-25  8fbba41   mfib       placed, spine    +59.9      0        n/a      n/a      n/a   n/a       2026-12-25-compact-top.rst
+2026-12-25  7e51b5e   mfib       routed, column   +15.8      0        +2.2     2        0     n/a       2026-12-25-compact-top.rst
 2026-12-25  c1cb163   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-25-release.rst
 2026-12-25  c1cb163   mfib       B, sign-off PASS +16.1      0        +3.3     145      0     4,999     2026-12-25-release.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
@@ -58,6 +60,11 @@ the change and its readings are in ``2026-12-25-top-grid.rst``. The routed row o
 The rows of commit 0d21c48 come from a rebuild of the whole project on another machine with
 the same program versions (``2026-12-24-rebuild.rst``): the same seven layout and view files
 by checksum, and the same verdicts and figures as the release run.
+
+The spine and column rows are compact outlines of the top (``make TOP_MEMORIES=spine`` and
+``column``), which did not replace release 1.1's (``2026-12-25-compact-top.rst``). The spine
+outline stopped at pin access in global routing, and its slack is the placed estimate.
+``mfib_column_units.png`` and ``mfib_column_congestion.png`` draw the column outline's layout.
 
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
 layouts of commit c1cb163 (the release 1.1 run) by unit, and ``mfib_part_congestion.png`` and

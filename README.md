@@ -15,6 +15,16 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
 ## Targets and results
 
+Release 1.1 stays the release and the default of `make`. A compact top of at most
+200,000 um2 at 2:1 was tried in three outlines after it (record *Compact top outline* in
+`runs/`), and none reaches that size: with the result macros rotated in the spine (176,544
+um2) no router reaches their pins, and upright the best outline, the two macro pairs one above
+the other east of the partitions (`make TOP_MEMORIES=column`, 223,951 um2), misses the goal by
+12% and is no better than release 1.1 on the clock's insertion delay. The goal is open in
+`signoff/pending` at both revisions. No whole sign-off run was made of this commit, whose
+default build gives release 1.1's top byte for byte (its final DEF and GDS by checksum) and
+whose partition is release 1.1's; release 1.1, at its commit, is signed off as below.
+
 Release 1.1 is commit c1cb163. It differs from release 1.0 (commit e16d173) in the top's
 supply grid (commit 035279f), which mends the top's static IR drop as the sign-off command
 reads it, and in the comments, records and documents around it; the partitions' layouts are
@@ -45,6 +55,7 @@ were open on that IR drop.
 | partition utilization, routed | 62% | 62.6% | | 62.6% | |
 | outline | about 2:1 | 273.888 x 105.840 um | 715.824 x 358.560 um (2.0:1) | same | same |
 | die area goal | 31,000 / 260,000 um2 | 28,988 um2 | 256,666 um2 | same | same |
+| die area goal of the compact top (open) | 200,000 um2 | | 256,666 um2; best compact outline 223,951 um2 | | same |
 | synthesized cells | 57,000 / 36,000 planned at most | 28,281 | 17,860 (own logic) | same | same |
 | mutants caught, all / control | 85% / 70% | 93% / 95% | 100% / 95% | 93% / 95% | 100% / 95% |
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | same | same |
@@ -52,9 +63,9 @@ were open on that IR drop.
 
 ## What is closed and what is open
 
-Both revisions are signed off: SIGNOFF PASS at `mfib_part` and `mfib` for revision A at
-1.30 GHz and for revision B at 1.35 GHz, from the one release run, with no row in
-`signoff/pending`, and every own check passes at both revisions.
+Both revisions are signed off at release 1.1: SIGNOFF PASS at `mfib_part` and `mfib` for
+revision A at 1.30 GHz and for revision B at 1.35 GHz, from the one release run, with no row
+in `signoff/pending` at that commit, and every own check passes at both revisions.
 
 RTL freeze stands at commit cf017bf; the one RTL change since, commit 4b1a940, dropped the
 partition's `rtn_rd_valid` port, whose stuck-at-1 mutant survived because the top left the
@@ -95,7 +106,14 @@ Closed:
 - the hand-off views of both revisions and levels (`make handoff`);
 - CI from a clean checkout through routing, GDS and the ECO at both levels, 23 steps.
 
-Open: nothing in `signoff/pending`.
+Open: the compact top's die area of at most 200,000 um2 (`mfib:goals:die_area_um2` and
+`mfib_b:goals:die_area_um2` in `signoff/pending`). The default outline is release 1.1's,
+256,666 um2. The three outlines tried, their figures and what limits them are in the record
+*Compact top outline* and in rows R15 to R24 of the design review: the kit's result macros
+cannot be routed when rotated, and upright they need at least about 221,300 um2 at 2:1 within
+0.1. The best compact outline that routes stays buildable (`make TOP_MEMORIES=column`); its
+revision B was built by the same ECO rounds, which changed none of its instances, and neither
+of its revisions has a finished sign-off run.
 
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
@@ -121,6 +139,7 @@ default `/opt/orfs/flow`) with its ASAP7 platform, a Python with KLayout's modul
 | `make eco-part`, `make eco-top` | revision B: the ECO rounds on copies of the routed revision A databases |
 | `make handoff` | the hand-off views of both revisions and levels in `build/handoff/` |
 | `make pictures` | the cell and congestion pictures of both levels |
+| `make TOP_MEMORIES=column` (or `spine`) | the top with a compact arrangement of its result macros in place of release 1.1's row (record *Compact top outline*); `spine` stops at global routing |
 | `make ci` | the test command, run by `.ci/run`: bench, mutants, synthesis, layout through routing and GDS, the flow's gate, equivalence, early sign-off, floorplan check, reset X-check, macro activity check, scan shift, clock tree, flat timing, SLVT share and the ECO of both levels; it ends with a line `N passed, N failed` |
 | `make signoff` | both revisions built where their inputs changed, the sign-off command on each partition and then its top, and the own checks of each revision (`make own-checks`, `make own-checks-b`), the top's IR-drop check (`make ir-check`, `make ir-check-b`) among them |
 
