@@ -93,9 +93,27 @@ Release 1.1 is the top of commit c1cb163 rebuilt here from this commit's default
 (``final.def`` 2cb0ae83d6f8ad91 and ``final.gds`` 70da6bc46bc0dc83, sha256, as in the release
 run); its sign-off figures are those of the release run. The column outline's figures come
 from its layout (``scripts/layout_figures.py``, the route log, ``make clock-report`` and
-``make flat-timing``). Its sign-off rows are open: the one sign-off run of its top at
-revision A, after the partition's own run had passed on the same files, did not finish, and
-nothing of it was read.
+``make flat-timing``) and from ``make signoff TOP_MEMORIES=column`` of a clone of commit
+94e4ac2 into an empty build folder. That run made the same layouts: the partition's files are
+release 1.1's (``mfib_part/final.gds`` fc96f53aa382530a, ``mfib_part/final.def``
+40d7290b9f7c2792), and the column top's are ``mfib/final.def`` 57185bb54d35d559 and
+``mfib/final.gds`` 7c2184c3462c8c34. The partition's sign-off run passed, and the top's whole
+run at revision A gave::
+
+  OPEN  goals        3 of 4 items passed
+          fail die_area_um2: 2.2395e+05 (at most 2e+05) [open: ...]
+  FAIL  record       16 of 20 items passed
+          fail core_area_um2: 2.218e+05, recorded as 2.5435e+05 (within 5.09e+03)
+          fail die_area_um2: 2.2395e+05, recorded as 2.5667e+05 (within 5.13e+03)
+          fail setup_slack_ns: 0.085357, recorded as 0.04467 (within 0.0154)
+          fail wire_length_um: 5.1191e+05, recorded as 5.5175e+05 (within 1.1e+04)
+  SIGNOFF FAIL mfib (not signed off): 27 passed; failed: record; open: goals
+
+Every check of the design passed, DRC, LVS, slack, IR and mutants among them. The record check
+compares the run's figures with release 1.1's in ``runs/signoff.csv``, and the four that fail
+differ because the outline does; a release of this outline would record them anew. The goal is
+the one open item. The own checks on the same layouts all passed (X-check, macro activity,
+scan shift, clock tree, flat timing, SLVT share, floorplan and the top's IR drop).
 
 ========================================= ================== ================== ==================
 Figure                                    release 1.1 (row)  column             spine
@@ -116,23 +134,28 @@ flow hold WNS at FF                       +3.4 ps            +2.2 ps
 flat insertion at SS                      634.7 ps           638.5 ps
 flat skew at SS (FF)                      78.3 ps            84.4 ps (89.0 ps)
 flat timing, func SS setup / worst hold   +3.3 / +3.2 ps     +3.3 / +2.2 ps
-sign-off setup, func SS (A)               +44.7 ps           not measured
-sign-off hold, worst (A)                  +3.3 ps            not measured
-sign-off IR drop, VDD / VSS (A)           0.75% / 0.75%      not measured
-power, workload (A)                       418.5 mW           not measured
+sign-off setup, func SS (A)               +44.7 ps           +85.4 ps
+sign-off hold, worst (A)                  +3.3 ps            +2.1 ps (shift FF)
+sign-off IR drop, VDD / VSS (A)           0.75% / 0.75%      0.75% / 0.75%
+top's IR drop, own check, worst (A)       0.614%             0.857% (VSS)
+sign-off skew, the top's registers (A)    57.1 ps            44.2 ps
+power, workload (A)                       418.5 mW           418.1 mW
 ========================================= ================== ================== ==================
 
-The column outline is smaller by 13% and has less wire and fewer repair buffers, but its
-latest clock pin (a result macro's, 638.5 ps) lies 3.8 ps later than release 1.1's and its
-flat skew is 6 ps larger, since the east region lies farther from the clock's corner; its
-flow setup slack at 740.7 ps is 15 ps less. It is no better than release 1.1 on every target,
-and it misses the goal, so it did not replace release 1.1.
+The column outline is smaller by 13%, has 7% less wire and fewer repair buffers, and its
+sign-off setup slack at revision A is 40 ps larger (its worst path was not compared with
+release 1.1's). Its latest clock pin (a result macro's, 638.5 ps) lies 3.8 ps later than
+release 1.1's and its flat skew is 6 ps larger, since the east region lies farther from the
+clock's corner. Its hold slack is 1.2 ps smaller, and the top's own IR drop rises from 0.614%
+to 0.857%, worst at the result macros' clock buffer (``memory_clock_buffer_1``) at (614.7,
+166.1) um in the gap between the two pairs, where the result logic crowds. Every target but
+the die area is met, but it is not at least as good as release 1.1 on every one, and it misses
+the goal, so it did not replace release 1.1.
 
 What was not run
 ----------------
 
 Revision B was built on the column outline by the same ECO rounds (``make eco-part eco-top
 TOP_MEMORIES=column``): they changed none of the top's instances, and the flow read setup
-+0.6 ps at 740.7 ps and hold +2.2 ps. It had no sign-off run. Neither compact outline had
-the own checks of scan shift, reset X-check or IR drop, nor a sign-off run that finished. The
-spine outline has no routed figures.
++0.6 ps at 740.7 ps and hold +2.2 ps. Its top had no whole sign-off run. The spine outline has
+no routed figures and no sign-off run.

@@ -112,8 +112,11 @@ Open: the compact top's die area of at most 200,000 um2 (`mfib:goals:die_area_um
 *Compact top outline* and in rows R15 to R24 of the design review: the kit's result macros
 cannot be routed when rotated, and upright they need at least about 221,300 um2 at 2:1 within
 0.1. The best compact outline that routes stays buildable (`make TOP_MEMORIES=column`); its
-revision B was built by the same ECO rounds, which changed none of its instances, and neither
-of its revisions has a finished sign-off run.
+revision A top had one whole sign-off run (`make signoff TOP_MEMORIES=column` of commit
+94e4ac2), in which every check of the design passed, setup at +85.4 ps and hold at +2.1 ps,
+the record check failed on the figures that the outline changes, and the goal stayed open.
+Its revision B was built by the same ECO rounds, which changed none of the top's instances,
+and had no whole sign-off run.
 
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
