@@ -109,14 +109,15 @@ Closed:
 Open: the compact top's die area of at most 200,000 um2 (`mfib:goals:die_area_um2` and
 `mfib_b:goals:die_area_um2` in `signoff/pending`). The default outline is release 1.1's,
 256,666 um2. The three outlines tried, their figures and what limits them are in the record
-*Compact top outline* and in rows R15 to R24 of the design review: the kit's result macros
-cannot be routed when rotated, and upright they need at least about 221,300 um2 at 2:1 within
-0.1. The best compact outline that routes stays buildable (`make TOP_MEMORIES=column`); its
-revision A top had one whole sign-off run (`make signoff TOP_MEMORIES=column` of commit
-94e4ac2), in which every check of the design passed, setup at +85.4 ps and hold at +2.1 ps,
-the record check failed on the figures that the outline changes, and the goal stayed open.
-Its revision B was built by the same ECO rounds, which changed none of the top's instances,
-and had no whole sign-off run.
+*Compact top outline* and in rows R15 to R24 of the design review: no router reaches the
+result macros' pins when the macros are rotated, and upright they need at least about 221,300
+um2 at 2:1 within 0.1. The best compact outline that routes stays buildable (`make
+TOP_MEMORIES=column`); its revision A top had one whole sign-off run (`make signoff
+TOP_MEMORIES=column` of commit 94e4ac2), in which every check of the design passed, setup at
++85.4 ps and hold at +2.1 ps, the record check failed on the figures that the outline changes,
+and the goal stayed open. Its revision B was built by the same ECO rounds, which changed none
+of the top's instances; its top had only a partial run of the sign-off command (setup +56.8
+ps, hold +2.1 ps, IR 0.77%), which is no sign-off, and its own checks passed.
 
 Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
 over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
