@@ -140,13 +140,13 @@ sign-off IR drop, VDD / VSS (A)           0.75% / 0.75%      0.75% / 0.75%
 top's IR drop, own check, worst (A)       0.614%             0.857% (VSS)
 sign-off skew, the top's registers (A)    57.1 ps            44.2 ps
 power, workload (A)                       418.5 mW           418.1 mW
-sign-off setup, func SS (B)               +16.1 ps           +56.8 ps (partial run)
-sign-off hold, worst (B)                  +3.3 ps            +2.1 ps (partial run)
-sign-off IR drop, VDD / VSS (B)           0.77% / 0.77%      0.77% / 0.77% (partial run)
+sign-off setup, func SS (B)               +16.1 ps           +56.8 ps
+sign-off hold, worst (B)                  +3.3 ps            +2.1 ps (shift FF)
+sign-off IR drop, VDD / VSS (B)           0.77% / 0.77%      0.77% / 0.77%
 top's IR drop, own check, worst (B)       0.638%             0.891% (VSS)
 flat insertion / skew at SS (B)           633.0 / 76.1 ps    638.5 / 83.9 ps
 flat timing, func SS setup / hold (B)     +4.9 / +3.0 ps     +4.9 / +2.2 ps
-power, workload (B)                       428.2 mW           427.8 mW (partial run)
+power, workload (B)                       428.2 mW           427.8 mW
 ========================================= ================== ================== ==================
 
 The column outline is smaller by 13%, has 7% less wire and fewer repair buffers, and its
@@ -168,23 +168,33 @@ The ECO rounds of revision B (``make eco-part eco-top TOP_MEMORIES=column``, in 
 ``make signoff`` run) changed none of the top's instances, and the flow read setup +0.6 ps at
 740.7 ps and hold +2.2 ps. The partition's revision B files are release 1.1's
 (``mfib_part_b/final.gds`` 8699c46cb67d2b14), and its whole sign-off run passed; the column
-top's revision B GDS is 86863171e2691ed2. The top's whole run at revision B, which would take
-about as long as revision A's (2.6 hours), was stopped before it began, and a partial run took
-its place (``signoff run --only
-frozen,equiv,parasitics,slack,corners,clocks,electrical,power,ir,goals``), which is no
-sign-off::
+top's revision B GDS is 86863171e2691ed2. The top's whole run at revision B
+(``signoff run -j 4 signoff/mfib_b.toml`` in the same clone and build folder, after the
+``make signoff`` run, 8,387 s) gave::
 
   PASS  frozen       7 of 7 items passed
   PASS  slack        36 of 36 items passed
   PASS  ir           2 of 2 items passed
-  ERROR goals        1 of 5 items passed
-  figures: power_mw=427.81 period_ns=0.7407 setup_slack_ns=0.056827 hold_slack_ns=0.002076
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  goals        4 of 5 items passed
+          fail die_area_um2: 2.2395e+05 (at most 2e+05) [open: ...]
+  FAIL  record       16 of 20 items passed
+          fail core_area_um2: 2.218e+05, recorded as 2.5435e+05 (within 5.09e+03)
+          fail die_area_um2: 2.2395e+05, recorded as 2.5667e+05 (within 5.13e+03)
+          fail setup_slack_ns: 0.056827, recorded as 0.01614 (within 0.0148)
+          fail wire_length_um: 5.1191e+05, recorded as 5.5175e+05 (within 1.1e+04)
+  figures: ... power_mw=427.81 period_ns=0.7407 setup_slack_ns=0.056827 hold_slack_ns=0.002076
+  SIGNOFF FAIL mfib_b (not signed off): 28 passed; failed: record; open: goals
 
-Its goals check could not judge the die area and the bench figures, which only the checks
-left out measure. ``make own-checks-b TOP_MEMORIES=column`` passed on the same layouts.
+As at revision A, every check of the design passed (LVS, the bench on the netlist, mutants
+at 100% and 95% for control among them), the record check failed on the four figures that the
+outline changes against release 1.1's, and the die-area goal is the one open item. The lock
+check was not applicable, since the clone has no lock folder beside it. ``make own-checks-b
+TOP_MEMORIES=column`` passed on the same layouts.
 
 What was not run
 ----------------
 
-The column top's whole sign-off run at revision B, with DRC, LVS, the bench on its netlist and
-mutants, was not run. The spine outline has no routed figures and no sign-off run.
+The spine outline has no routed figures and no sign-off run. The column outline's worst setup
+paths were not compared with release 1.1's.

@@ -41,7 +41,7 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-25  8fbba41   mfib       placed, spine    +59.9      0        n/a      n/a      n/a   n/a       2026-12-25-compact-top.rst
 2026-12-25  7e51b5e   mfib       routed, column   +15.8      0        +2.2     2        0     n/a       2026-12-25-compact-top.rst
 2026-12-25  94e4ac2   mfib       sign-off, column +85.4      0        +2.1     2        0     4,939     2026-12-25-compact-top.rst
-2026-12-25  94e4ac2   mfib       B, partial run   +56.8      0        +2.1     n/a      n/a   n/a       2026-12-25-compact-top.rst
+2026-12-25  94e4ac2   mfib       B, sign-off, col +56.8      0        +2.1     2        0     4,939     2026-12-25-compact-top.rst
 2026-12-25  c1cb163   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-25-release.rst
 2026-12-25  c1cb163   mfib       B, sign-off PASS +16.1      0        +3.3     145      0     4,999     2026-12-25-release.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
@@ -67,9 +67,8 @@ The spine and column rows are compact outlines of the top (``make TOP_MEMORIES=s
 ``column``), which did not replace release 1.1's (``2026-12-25-compact-top.rst``). The spine
 outline stopped at pin access in global routing, and its slack is the placed estimate. The
 column outline's sign-off run at revision A ended SIGNOFF FAIL on the record check alone,
-whose figures are release 1.1's, with its die-area goal open; at revision B its top had a
-partial run of the sign-off command (timing, power, IR and the frozen check), which is no
-sign-off.
+whose figures are release 1.1's, with its die-area goal open, and its whole run at revision B
+ended the same way.
 ``mfib_column_units.png`` and ``mfib_column_congestion.png`` draw the column outline's layout.
 
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
