@@ -150,9 +150,8 @@ power, workload (B)                       428.2 mW           427.8 mW
 ========================================= ================== ================== ==================
 
 The column outline is smaller by 13%, has 7% less wire and fewer repair buffers, and its
-sign-off setup slack at revision A is 40 ps larger (its worst path was not compared with
-release 1.1's). Its latest clock pin (a result macro's, 638.5 ps) lies 3.8 ps later than
-release 1.1's and its flat skew is 6 ps larger, since the east region lies farther from the
+sign-off setup slack at revision A is 40 ps larger. Its latest clock pin (a result macro's,
+638.5 ps) lies 3.8 ps later than release 1.1's and its flat skew is 6 ps larger, since the east region lies farther from the
 clock's corner. Its hold slack is 1.2 ps smaller, and the top's own IR drop rises from 0.614%
 to 0.857%, worst at the result macros' clock buffer (``memory_clock_buffer_1``) at (614.7,
 166.1) um in the gap between the two pairs, where the result logic crowds. Revision B shows
@@ -160,6 +159,20 @@ the same: setup +56.8 against +16.1 ps, hold +2.1 against +3.3 ps and the top's 
 0.891% against 0.638%. Every target but the die area is met at both revisions, but it is not
 at least as good as release 1.1 on every one, and it misses the goal, so it did not replace
 release 1.1.
+
+The worst setup paths at revision A (func, SS) were compared in the sign-off command's
+``setup.rpt``. Release 1.1's came from ``signoff run --only parasitics,slack`` on its top
+rebuilt from commit 3c1e000 (the same ``final.def`` and ``final.gds`` by checksum), which read
+the release run's +44.7 ps and +3.3 ps again. Its worst path is the merge's priority compare
+into the winner's ID register (``u_merge.high_prio_q[1]`` to ``u_merge.id_q[6]``, +44.7 ps),
+launched on the spine's clock branch and captured on the east branch, with 656 ps of logic,
+repair and load buffers between registers placed 287 um apart (Manhattan). In the column
+outline the two registers stand 162 um apart, and the path is not among those that the report
+lists, which run from +85.4 to +95.9 ps. The column's worst is the overflow table's entry
+register to its error register (``u_overflow.g_entry[0].body_q[81]`` to
+``u_overflow.error_q[2]``, +85.4 ps), where release 1.1's worst overflow path, from
+``u_overflow.g_entry[10].body_q[121]`` to the same register, reads +78.4 ps; next comes a
+partition's winner into the merge's payload register (+88.2 ps).
 
 Revision B of the column outline
 --------------------------------
@@ -196,5 +209,5 @@ TOP_MEMORIES=column`` passed on the same layouts.
 What was not run
 ----------------
 
-The spine outline has no routed figures and no sign-off run. The column outline's worst setup
-paths were not compared with release 1.1's.
+The spine outline has no routed figures and no sign-off run. Hold paths and revision B's
+worst setup paths were not compared between the outlines.
