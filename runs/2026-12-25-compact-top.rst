@@ -151,14 +151,14 @@ power, workload (B)                       428.2 mW           427.8 mW
 
 The column outline is smaller by 13%, has 7% less wire and fewer repair buffers, and its
 sign-off setup slack at revision A is 40 ps larger. Its latest clock pin (a result macro's,
-638.5 ps) lies 3.8 ps later than release 1.1's and its flat skew is 6 ps larger, since the east region lies farther from the
-clock's corner. Its hold slack is 1.2 ps smaller, and the top's own IR drop rises from 0.614%
-to 0.857%, worst at the result macros' clock buffer (``memory_clock_buffer_1``) at (614.7,
-166.1) um in the gap between the two pairs, where the result logic crowds. Revision B shows
-the same: setup +56.8 against +16.1 ps, hold +2.1 against +3.3 ps and the top's own IR drop
-0.891% against 0.638%. Every target but the die area is met at both revisions, but it is not
-at least as good as release 1.1 on every one, and it misses the goal, so it did not replace
-release 1.1.
+638.5 ps) lies 3.8 ps later than release 1.1's and its flat skew is 6 ps larger, since the
+east region lies farther from the clock's corner. Its hold slack is 1.2 ps smaller, and the
+top's own IR drop rises from 0.614% to 0.857%, worst at the result macros' clock buffer
+(``memory_clock_buffer_1``) at (614.7, 166.1) um in the gap between the two pairs, where the
+result logic crowds. Revision B shows the same: setup +56.8 against +16.1 ps, hold +2.1
+against +3.3 ps and the top's own IR drop 0.891% against 0.638%. Every target but the die
+area is met at both revisions, but it is not at least as good as release 1.1 on every one,
+and it misses the goal, so it did not replace release 1.1.
 
 The worst setup paths at revision A (func, SS) were compared in the sign-off command's
 ``setup.rpt``. Release 1.1's came from ``signoff run --only parasitics,slack`` on its top

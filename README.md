@@ -116,7 +116,8 @@ TOP_MEMORIES=column`); its revision A top had one whole sign-off run (`make sign
 TOP_MEMORIES=column` of commit 94e4ac2), in which every check of the design passed, setup at
 +85.4 ps and hold at +2.1 ps, the record check failed on the figures that the outline changes,
 and the goal stayed open. Its revision B was built by the same ECO rounds, which changed none
-of the top's instances, and its top's whole sign-off run ended the same way (setup +56.8 ps,
+of the top's instances, and its top's whole sign-off run (`signoff run` of
+`signoff/mfib_b.toml` on the same build) ended the same way (setup +56.8 ps,
 hold +2.1 ps, IR 0.77%, every check of the design passed, the record check failed and the goal
 open); its own checks passed.
 
