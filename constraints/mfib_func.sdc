@@ -19,6 +19,10 @@ set_timing_derate -late 1.05
 # The result macros have only a typical view, so they carry 10% instead of 5%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
+# Their setup and hold checks get the same 10%. The timer scales a hold check by the early
+# factor, so both sides take 1.10 to make each check stricter.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # port drive and load
 # Timing views of the top are written with timing_views set, because a view would count the

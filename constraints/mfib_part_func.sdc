@@ -15,6 +15,10 @@ set_timing_derate -late 1.05
 # The bucket macros have only a typical view, so they carry 10% instead of 5%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+# Their setup and hold checks get the same 10%. The timer scales a hold check by the early
+# factor, so both sides take 1.10 to make each check stricter.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_64x256]
 
 # port drive and load
 # Timing views of the partition are written with timing_views set, because a view would count
