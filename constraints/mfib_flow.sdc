@@ -14,6 +14,12 @@ set shift_cycles [expr {int(10000.0 / $period)}]
 set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
 set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
 
+# The scan inputs switch only in shift mode too, and are checked over the same period. At one
+# period of clk, 45% outside and the partition's 35% inside leave less than the 180 ps of wire
+# from the south edge to the chains of the northern partitions.
+set_multicycle_path -setup $shift_cycles -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports {scan_in[*]}]
+
 # The reset pin also gets a delay here, so that the synchronizer's first stage counts as a timed
 # endpoint in layout; its bound stays the functional constraints' set_max_delay. The delay is taken
 # from the clock's edge, not from a register's clock arrival, which would eat 650 ps of that bound.
