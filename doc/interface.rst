@@ -59,7 +59,8 @@ rtn_rd_data   160   out   configuration read data; all zero unless a read answer
 A command presented in cycle *t* returns its ``rtn_`` outputs in cycle *t* + 7, from the
 partition's output registers. ``rtn_hit``, ``rtn_prio``, ``rtn_id`` and ``rtn_err`` are
 zero in every cycle that does not carry a lookup's result, and ``rtn_rd_data`` is zero in
-every cycle that does not carry this partition's read data.
+every cycle that does not carry this partition's read data. ``rtn_prio`` and ``rtn_id`` are
+zero when ``rtn_hit`` is low.
 
 ====== ============ ==================================================================
 cmd_op Command      Acts when
@@ -74,8 +75,10 @@ cmd_op Command      Acts when
 
 For an entry write, ``cmd_data`` is {parity inversion[1:0], entry[157:0]}. For a pivot write
 it is the pivot in [80:0]. An entry read returns the stored 160-bit entry, parity bits
-included, and a pivot read returns {valid, mask, value} in [80:0]. The top never sends a
-command in the cycle after an entry write, and sends none until the partition's bucket
+included, and a pivot read returns {valid, mask, value} in [80:0], zero-extended. No
+command may be presented in the cycle after one with ``cmd_valid`` high and ``cmd_op`` 1,
+whatever ``cmd_sel``. No entry command may carry a slot at or above ``ENTRIES_PER_BUCKET``,
+and the top refuses such requests. The top sends no command until the partition's bucket
 sweep after reset has ended.
 
 The partition registers ``rst_n`` once at its pin. While that register is low, the pivot
@@ -357,8 +360,9 @@ entry never matches and never sets the parity-error flag, since it is not valid.
 
 A write is done when its table is written at edge F1 + 2 or earlier, and lost when that edge
 is later. The table edges are: overflow entry writes at stage 2, result and overflow
-result writes at stage 11. Entry and pivot writes in flight do not matter, because the
-bucket sweep and the pivot valid clear follow.
+result writes at stage 11. A pivot write captured at edge F1 + 2 or earlier writes the
+pivot's mask and value, and reset then clears its valid bit. Entry writes in flight do not
+matter, because the bucket sweep follows.
 
 Leaving reset:
 

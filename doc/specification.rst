@@ -2,11 +2,12 @@ Crossbill-MFIB specification
 ============================
 
 Crossbill-MFIB is the multicast route lookup engine of one ingress pipeline. Every clock
-it takes one request from the parser, finds the highest-priority entry of a ternary table
-of 4,112 entries that matches the 72-bit key {VRF, IPv4 source, IPv4 group}, reads that
-entry's result word, checks the request's ingress interface against the result's list of
-accepted RPF interfaces and sends the response to the replication engine. Configuration
-reads and writes arrive in-band on the request bus and are answered on the response bus.
+it takes one request from the parser and finds the highest-priority match of the 72-bit
+key {VRF, IPv4 source, IPv4 group} in a ternary table of 4,112 entries, among the bucket
+that each partition's pivots select and the 16 overflow entries. It reads that entry's result
+word, checks the request's ingress interface against the result's list of accepted RPF
+interfaces and sends the response to the replication engine. Configuration reads and writes
+arrive in-band on the request bus and are answered on the response bus.
 
 The ports, the request and response fields, the table word layouts, the lookup rules and
 the order of requests that meet on one resource are given in *Crossbill-MFIB interface*,
@@ -160,8 +161,8 @@ reason.
 
 After reset each partition writes zeros to its 64 bucket words, one word an edge, from the
 first edge after its own reset is released. In the interface specification's terms, the
-last sweep write lands at edge R1 + 67. The top answers the 80 requests captured from edge
-R1 + 3 on with the not-ready error and sends no command to the partitions for them. The
+last sweep write lands at edge R1 + 67. The top answers every request captured at edges
+R1 + 3 to R1 + 82 with the not-ready error and sends no command to the partitions for them. The
 window covers the 64-edge sweep and the pipeline to the bucket access stage, because the
 first executed request reaches the bucket access stage at edge R1 + 86, 19 edges after the
 last sweep write.
@@ -353,7 +354,7 @@ partition *p*    8       [8\ *p* + 7 : 8\ *p*]    1,600
 top              8       [39:32]                  1,600
 ================ ======= ======================== =====================
 
-The partition has 9,366 flops in chains of 1,170 and 1,171, and the top's own 7,042 flops
+The partition has 9,365 flops in chains of 1,170 and 1,171, and the top's own 7,042 flops
 stand in chains of 876 and 877. Each partition chain ends on one top flop next to its
 ``scan_out`` port, so at the top's ports a partition chain is 1,171 or 1,172 flops long and
 the path to the port starts at a register beside it rather than inside a partition. No chain

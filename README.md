@@ -2,7 +2,8 @@
 
 Crossbill-MFIB is the multicast route lookup engine with RPF check of one ingress pipeline.
 Every clock it takes a lookup from the parser, finds the highest-priority match of a
-72-bit key {VRF, IPv4 source, IPv4 group} among 4,112 ternary entries, reads the winner's
+72-bit key {VRF, IPv4 source, IPv4 group} among the bucket that each partition's pivots
+select and the 16 overflow entries (4,112 ternary entries in all), reads the winner's
 result word, checks the ingress interface against the result's accepted RPF interfaces and
 sends the response to the replication engine 14 cycles later. Configuration reads and writes
 travel in-band on the same 192-bit buses. The design is built in ASAP7: a top level (`mfib`)
