@@ -128,6 +128,7 @@ proc restore_cells { names } {
   global block start
   foreach name $names {
     set inst [$block findInst $name]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $start $name] 0]]
     $inst setLocation {*}[lindex [dict get $start $name] 1]
     $inst setOrient [lindex [dict get $start $name] 2]
