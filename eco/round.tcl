@@ -69,6 +69,77 @@ puts "clock network held: [llength $clock_state] nets, [dict size $clock_cells] 
 remove_fillers
 global_route -start_incremental
 set reroute {}
+
+# registers that launch late port paths
+# A port path starts at a register that the frozen tree may clock late, and once the cells after it
+# are as strong as cells get, only a faster register gains: the SLVT flop of the same size, whose
+# layout and pins are those of the LVT one, or the size 4 flop, some 15 ps sooner into the first
+# inverter, where the sites to its right are free. Such a register keeps its place, and the net to
+# its clock pin is routed again to the new pin. A choice that fails hold from the register is not
+# taken.
+proc room_to_the_right { inst width } {
+  global block
+  set box [$inst getBBox]
+  set right [expr { [$box xMin] + $width }]
+  if { $right > [[$block getCoreArea] xMax] } {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if { $other == $inst || [$other getPlacementStatus] == "NONE" } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { [$other_box xMin] < $right && [$other_box xMax] > [$box xMax] \
+      && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc register_slacks { cell } {
+  return [list [get_property [lindex [find_timing_paths -from $cell -path_delay max -corner slow] 0] slack] \
+    [get_property [lindex [find_timing_paths -from $cell -path_delay min -corner fast] 0] slack]]
+}
+
+set sized_registers [dict create]
+set port_paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
+  -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1]
+foreach path_end $port_paths {
+  set cell [get_cells -of_objects [get_property $path_end startpoint]]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $sized_registers [$inst getName]] || ![regexp {^SDFHx([1-4])_ASAP7_75t_S?L$} $master -> size] } {
+    continue
+  }
+  set candidates [list SDFHx${size}_ASAP7_75t_SL]
+  set wider [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+  if { $size != 4 && [room_to_the_right $inst [$wider getWidth]] } {
+    lappend candidates SDFHx4_ASAP7_75t_L SDFHx4_ASAP7_75t_SL
+  }
+  lassign [register_slacks $cell] setup_before hold_before
+  set best $master
+  set best_setup $setup_before
+  set best_hold $hold_before
+  $inst setDoNotTouch 0
+  foreach name $candidates {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    lassign [register_slacks $cell] setup hold
+    if { $setup > $best_setup && $hold >= min($hold_before, $::env(ECO_HOLD_MARGIN)) } {
+      set best $name
+      set best_setup $setup
+      set best_hold $hold
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  $inst setDoNotTouch 1
+  if { $best != $master } {
+    dict set sized_registers [$inst getName] $master
+    puts [format "register %s: %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [$inst getName] $master \
+      $best $setup_before $best_setup $hold_before $best_hold]
+  }
+}
+puts "registers of late port paths changed: [dict size $sized_registers]"
 source $::env(ECO_REPAIR)
 
 # changed cells
@@ -129,6 +200,24 @@ foreach inst [concat $new_cells $resized_cells] {
 foreach name $reroute {
   dict set nets $name [$block findNet $name]
 }
+foreach name [dict keys $sized_registers] {
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] == [dict get $sized_registers $name] } {
+    dict unset sized_registers $name
+    continue
+  }
+  regsub {_ASAP7_75t_S?L$} [dict get $sized_registers $name] "" before
+  regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] "" after
+  if { $before == $after } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $nets {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -166,7 +255,14 @@ if { [lsort $clock_after] != [lsort $clock_state] } {
 }
 foreach name [dict keys $clock_cells] {
   set inst [$block findInst $name]
-  if { $inst == "NULL" || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] != [dict get $start $name] } {
+  if { $inst == "NULL" } {
+    error "clock network cell $name removed"
+  }
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $sized_registers $name] } {
+    set state [lreplace $state 0 0 [dict get $sized_registers $name]]
+  }
+  if { $state != [dict get $start $name] } {
     error "clock network cell $name changed"
   }
 }

@@ -52,5 +52,6 @@ export HOLD_SLACK_MARGIN = 6
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export ROUTED_SLEW_REPAIR = 1
 
 export SKIP_REPORT_METRICS = 1
