@@ -70,13 +70,13 @@ remove_fillers
 global_route -start_incremental
 set reroute {}
 
-# registers that launch late port paths
-# A port path starts at a register that the frozen tree may clock late, and once the cells after it
-# are as strong as cells get, only a faster register gains: the SLVT flop of the same size, whose
-# layout and pins are those of the LVT one, or the size 4 flop, some 15 ps sooner into the first
-# inverter, where the sites to its right are free. Such a register keeps its place, and the net to
-# its clock pin is routed again to the new pin. A choice that fails hold from the register is not
-# taken.
+# registers that launch late paths
+# A late path may start at a register that the frozen tree clocks late, or that drives a wide
+# fan-out, and once the cells after it are as strong as cells get, only a faster register gains:
+# the SLVT flop of the same size, whose layout and pins are those of the LVT one, or the size 4
+# flop, some 15 ps sooner into its load, where the sites to its right are free. Such a register
+# keeps its place, and the net to its clock pin is routed again to the new pin. A choice that
+# fails hold from the register is not taken.
 proc room_to_the_right { inst width } {
   global block
   set box [$inst getBBox]
@@ -103,15 +103,21 @@ proc register_slacks { cell } {
 }
 
 set sized_registers [dict create]
-set port_paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
-  -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1]
-foreach path_end $port_paths {
-  set cell [get_cells -of_objects [get_property $path_end startpoint]]
-  set inst [sta::sta_to_db_inst $cell]
-  set master [[$inst getMaster] getName]
-  if { [dict exists $sized_registers [$inst getName]] || ![regexp {^SDFHx([1-4])_ASAP7_75t_S?L$} $master -> size] } {
+set late_paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
+  -group_path_count 1000 -endpoint_path_count 1]
+set tried [dict create]
+foreach path_end $late_paths {
+  set start_pin [get_property $path_end startpoint]
+  if { [$start_pin is_top_level_port] } {
     continue
   }
+  set cell [get_cells -of_objects $start_pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $tried [$inst getName]] || ![regexp {^SDFHx([1-4])_ASAP7_75t_S?L$} $master -> size] } {
+    continue
+  }
+  dict set tried [$inst getName] 1
   set candidates [list SDFHx${size}_ASAP7_75t_SL]
   set wider [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
   if { $size != 4 && [room_to_the_right $inst [$wider getWidth]] } {
@@ -139,7 +145,7 @@ foreach path_end $port_paths {
       $best $setup_before $best_setup $hold_before $best_hold]
   }
 }
-puts "registers of late port paths changed: [dict size $sized_registers]"
+puts "registers of late paths changed: [dict size $sized_registers]"
 source $::env(ECO_REPAIR)
 
 # changed cells
