@@ -2,6 +2,7 @@
 import argparse
 import glob
 import json
+import os
 import re
 import sys
 
@@ -293,7 +294,7 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_chains(check, plan, design):
+def check_chains(check, plan, design, asynchronous):
     loads = {}
     drivers = {}
     for net, data in design["nets"].items():
@@ -360,7 +361,7 @@ def check_chains(check, plan, design):
             chained.add(last)
             length += 1
             net = output_net.get(last)
-        if last is not None and first_stage(design, last, drivers, loads):
+        if last is not None and first_stage(design, last, drivers, loads, asynchronous):
             broken.append("%s ends on the synchronizer stage %s" % (name, last))
         return length, ports
 
@@ -402,14 +403,16 @@ def check_chains(check, plan, design):
     check.expect(not plain, "flops without scan: %s" % " ".join(plain[:5]))
 
 
-def first_stage(design, inst, drivers, loads):
+# A synchronizer's first stage takes an asynchronous input, maybe through repeaters, and feeds one
+# flop only. A pipeline register at a synchronous port has the same shape, so the port decides.
+def first_stage(design, inst, drivers, loads, asynchronous):
     net = next((n for n, entry in design["nets"].items() if (inst, "D") in entry["terms"]), None)
     while net is not None and net in drivers:
         source, _ = drivers[net]
         if not design["components"][source]["master"].startswith(REPEATERS):
             return False
         net = next((n for n, entry in design["nets"].items() if (source, "A") in entry["terms"]), None)
-    if net is None or not any(term[0] == "PIN" for term in design["nets"][net]["terms"]):
+    if net is None or not any(term[0] == "PIN" and term[1] in asynchronous for term in design["nets"][net]["terms"]):
         return False
     # the flop's inverted output may reach the second stage through repeaters
     outputs = {source: net for net, (source, pin) in drivers.items()}
@@ -424,6 +427,15 @@ def first_stage(design, inst, drivers, loads):
             else:
                 sinks.append(term)
     return len(sinks) == 1 and sinks[0][1] == "D"
+
+
+# the level's asynchronous inputs, from its design description: a reset that is not synchronous
+def asynchronous_inputs(plan):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "designs", plan["design"] + ".json")
+    reset = json.loads(read_text(path)).get("reset")
+    if reset is None or "sync" not in reset:
+        raise Unreadable("%s gives no reset with its sync flag" % path)
+    return set() if reset["sync"] else {reset["port"]}
 
 
 def check_layers(check, plan, design, config):
@@ -465,7 +477,7 @@ def main():
         check_keepouts(check, plan, design, sizes)
         check_pins(check, plan, design)
         check_macros(check, plan, design, sizes)
-        check_chains(check, plan, design)
+        check_chains(check, plan, design, asynchronous_inputs(plan))
         check_layers(check, plan, design, config)
     except (Unreadable, KeyError, ValueError) as error:
         print("FAIL: floorplan check cannot run: %s" % error)

@@ -44,7 +44,7 @@ def traced_chains(plan_path, layout_path):
         plan = json.loads(need(plan_path).read_text())
         design = check_floorplan.read_def(str(need(layout_path)))
         with contextlib.redirect_stdout(report):
-            check_floorplan.check_chains(check, plan, design)
+            check_floorplan.check_chains(check, plan, design, check_floorplan.asynchronous_inputs(plan))
     except (check_floorplan.Unreadable, KeyError, ValueError) as error:
         sys.exit(f"scan_shift: cannot trace the chains of {layout_path}: {error}")
     for line in report.getvalue().splitlines():
