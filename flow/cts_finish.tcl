@@ -200,6 +200,77 @@ if { [dict get $::floorplan level] == "top" } {
     }
   }
   puts "clock balance: $pads pads"
+
+  # port registers near the mean
+  # Sign-off holds the registers at the bus ports within 5% of the period of the mean arrival at
+  # the registers. Under a strip's tap the builder's tree spread them by some 50 ps: in one build
+  # the request valid and opcode registers came 48 ps after the mean, behind a BUFx4. The clock
+  # buffers between a late one and its tap take the next size up, nearest the register first,
+  # until it is within 2% of the period.
+  set tap_names [lmap tap $taps { [lindex $tap 0] getName }]
+  set port_registers [dict create]
+  foreach path_end [find_timing_paths -from [get_ports $::env(PORT_SKEW_INPUTS)] -path_delay max \
+    -group_path_count 10000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    dict set port_registers [get_full_name $cell] $cell
+  }
+  foreach path_end [find_timing_paths -to [get_ports $::env(PORT_SKEW_OUTPUTS)] -path_delay max \
+    -group_path_count 10000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if { ![$start is_top_level_port] } {
+      set cell [get_cells -of_objects $start]
+      dict set port_registers [get_full_name $cell] $cell
+    }
+  }
+  set clock_pins [dict create]
+  dict for {name cell} $port_registers {
+    foreach pin [get_pins -of_objects $cell] {
+      if { [get_property $pin name] == "CLK" } {
+        dict set clock_pins [sta::sta_to_db_inst $cell] $pin
+      }
+    }
+  }
+  puts "port registers: [dict size $clock_pins]"
+  set sizes {BUFx4 BUFx8 BUFx12}
+  set late_limit [expr { 0.02 * [get_property [get_clocks clk] period] }]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    estimate_parasitics -placement
+    set target [mean_arrival [concat {*}[lmap tap $taps { if { [lindex $tap 2] == 0.0 } { lindex $tap 1 } }]]]
+    set resized {}
+    set late 0
+    dict for {register clock_pin} $clock_pins {
+      if { [get_property $clock_pin arrival_max_rise] - $target <= $late_limit } {
+        continue
+      }
+      incr late
+      set net [[$register findITerm CLK] getNet]
+      while { $net != "NULL" } {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" } {
+          break
+        }
+        set buffer [$driver getInst]
+        if { [$buffer getName] in $tap_names || ![regexp {^(BUFx[0-9]+)(_ASAP7_75t_S?L)$} [[$buffer getMaster] getName] -> size flavour] } {
+          break
+        }
+        set next [lsearch $sizes $size]
+        if { $next >= 0 && $next < [llength $sizes] - 1 } {
+          if { [$buffer getName] ni $resized } {
+            $buffer setDoNotTouch 0
+            $buffer swapMaster [[ord::get_db] findMaster "[lindex $sizes [expr { $next + 1 }]]$flavour"]
+            lappend resized [$buffer getName]
+          }
+          break
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+    puts [format "port registers, round %d: %d later than %.1f ps + %.1f ps, %d clock buffers resized" \
+      $round $late $target $late_limit [llength $resized]]
+    if { [llength $resized] == 0 } {
+      break
+    }
+  }
 }
 
 repair_timing_helper

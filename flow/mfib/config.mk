@@ -51,6 +51,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Just under zero the repair stops padding the ends that already meet hold; at 10 ps it padded
 # some 17,000 of them.
 export HOLD_SLACK_MARGIN = -1
+# bus ports whose registers sign-off holds near the mean clock arrival
+export PORT_SKEW_INPUTS = req_valid req_data[*]
+export PORT_SKEW_OUTPUTS = rsp_valid rsp_data[*]
 
 # routing
 export MIN_ROUTING_LAYER = M2
