@@ -44,6 +44,15 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-25  94e4ac2   mfib       B, sign-off, col +56.8      0        +2.1     2        0     4,939     2026-12-25-compact-top.rst
 2026-12-25  c1cb163   mfib_part  B, sign-off PASS +1.0       0        +0.6     2,449    0     7,031     2026-12-25-release.rst
 2026-12-25  c1cb163   mfib       B, sign-off PASS +16.1      0        +3.3     145      0     4,999     2026-12-25-release.rst
+2026-12-26  7ec1523   mfib       routed, derate   +27.4      0        +2.5     n/r      0     n/a       2026-12-26-macro-check-derate.rst
+2026-12-26  7ec1523   mfib_part  B, routed        -6.0       -7.0     +2.7     9,216    0     n/a       2026-12-26-macro-check-derate.rst
+2026-12-26  none      mfib_part  routed, pins     -5.7       -251.4   +2.9     n/r      0     n/a       2026-12-26-macro-check-derate.rst
+2026-12-26  none      mfib_part  B, routed, pins  -30.5      -649.9   +3.0     n/r      0     n/a       2026-12-26-macro-check-derate.rst
+2026-12-26  3c2d948   mfib_part  sign-off, PASS   +11.1      0        +4.4     9,216    0     6,818     2026-12-26-macro-check-derate.rst
+2026-12-26  161cc18   mfib_part  B, sign-off PASS +3.2       0        +4.4     9,216    0     6,818     2026-12-26-macro-check-derate.rst
+2026-12-26  a004fd4   mfib       routed, skew     +67.9      0        +2.5     n/r      0     n/a       2026-12-26-macro-check-derate.rst
+2026-12-26  5be9a79   mfib       sign-off, OPEN   +56.4      0        +2.6     7        0     5,103     2026-12-26-macro-check-derate.rst
+2026-12-26  5be9a79   mfib       B, sign-off OPEN +27.9      0        +2.6     7        0     5,103     2026-12-26-macro-check-derate.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
@@ -71,8 +80,14 @@ whose figures are release 1.1's, with its die-area goal open, and its whole run 
 ended the same way.
 ``mfib_column_units.png`` and ``mfib_column_congestion.png`` draw the column outline's layout.
 
+The rows of 2026-12-26 are the layouts under the derated macro checks
+(``2026-12-26-macro-check-derate.rst``). The "pins" rows are a trial that put the partition's
+output registers next to their pins; it was not kept, and no commit holds it. Their global
+route totals were not read. From these rows on, the partition's overflow figure is the
+global route's last congestion total.
+
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
-layouts of commit c1cb163 (the release 1.1 run) by unit, and ``mfib_part_congestion.png`` and
+layouts of commit 5be9a79 (release 1.2) by unit, and ``mfib_part_congestion.png`` and
 ``mfib_congestion.png`` their global routes' congestion (``make pictures``, by
-``scripts/layout_picture.py``). The partition's two are the same files as at commit e16d173.
+``scripts/layout_picture.py``).
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
