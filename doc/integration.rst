@@ -17,7 +17,8 @@ Hand-off views
 ``mfib_part``. It reads the final layouts and the partition's views that the layout and ECO
 rules have built, and builds none of them. A missing input stops it with an error. The whole
 target takes under two minutes, and it lists every file with its size at the end. The
-figures in these notes come from the views and layouts that commit e16d173 builds.
+figures in these notes come from the views and layouts that commit 5be9a79 builds
+(release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,8 @@ figures in these notes come from the views and layouts that commit e16d173 build
 
 The GDS holds the 44 SRAM macros (``fakeram7_64x256`` and ``fakeram7_2048x39``) as empty
 cells, because the kit gives them no layout. Their timing comes from a typical-only view
-with a 10% derate, so figures that rest on it are estimates.
+with a 10% derate on its delays and on its setup and hold checks, so figures that rest on it
+are estimates.
 
 Revisions
 ~~~~~~~~~
@@ -96,12 +98,12 @@ The views hold timing only, no power.
 
 Each corner has a session of its own because, with several corners loaded,
 ``write_timing_model`` gives the fast view the slow corner's delays, and the chip would then
-read hold at the partition's ports too well. In the hand-off views of revision A (built from
-files identical to the release run's), the first entry of the clock-to-output table reads
-353, 255 and 199 ps at SS, TT and FF for the partition's ``rtn_err``, and 712.9, 549.8 and
-461.9 ps for the top's ``rsp_valid``, clock tree included. In the release run the top's
-worst hold slack is +3.1 ps in its sign-off run, which reads the partition through these
-views, and +2.7 ps in flat timing, which reads the partition's own netlist and parasitics.
+read hold at the partition's ports too well. In the hand-off views of revision A, the first
+entry of the first clock-to-output table (rising) reads 344, 247 and 191 ps at SS, TT and FF
+for the partition's ``rtn_err``, and 726.2, 554.3 and 461.3 ps for the top's ``rsp_valid``,
+clock tree included. The top's worst hold slack is +2.6 ps in its sign-off run, which reads
+the partition through these views, and +2.5 ps in flat timing, which reads the partition's own
+netlist and parasitics.
 
 Every view has the arcs of the table below, which the timer reads back from the written file
 and compares with the ports of the layout (``flow/handoff_check.tcl``).
@@ -127,21 +129,20 @@ came from. Both were timed with ``clk`` at the pin and propagated, 5% OCV, 10 fF
 output and no clock uncertainty. The bus ports got their budgets (``req_`` 45% in,
 ``rsp_`` 50% out, ``cmd_`` and ``rtn_`` 65%) counted from the mean clock arrival at the
 level's registers in the layout, and hold was timed with no delay outside. That mean is
-555.5 ps at SS, 438.7 ps at TT and 376.7 ps at FF for the top in both revisions, and 260.8
-ps (revision A) and 260.9 ps (revision B) at SS for the partition. The worst slacks at SS,
-in ps, were these:
+528.2 ps at SS, 416.2 ps at TT and 356.8 ps at FF for the top in both revisions, and 242.3
+ps at SS for the partition in both revisions. The worst slacks at SS, in ps, were these:
 
 ============ ======== ================= ================= ================= ================= ==========
 Level        Revision Inputs, setup     Inputs, hold      Outputs, setup    Outputs, hold     Largest
                       (layout / view)   (layout / view)   (layout / view)   (layout / view)   difference
 ============ ======== ================= ================= ================= ================= ==========
-mfib         A        137.10 / 137.10   54.57 / 54.57     94.19 / 92.98     103.07 / 102.82   1.21
-mfib         B        121.41 / 121.41   54.57 / 54.57     79.92 / 78.72     103.07 / 102.82   1.20
-mfib_part    A        77.07 / 77.07     20.38 / 20.39     45.40 / 45.33     89.21 / 89.00     0.21
-mfib_part    B        67.01 / 67.01     20.49 / 20.49     39.44 / 39.60     89.18 / 88.96     0.22
+mfib         A        168.05 / 168.05   78.15 / 78.15     68.78 / 67.72     113.56 / 113.39   1.06
+mfib         B        152.36 / 152.36   78.15 / 78.15     54.51 / 53.45     113.56 / 113.39   1.06
+mfib_part    A        79.79 / 79.79     34.63 / 34.63     44.92 / 45.01     65.64 / 65.35     0.29
+mfib_part    B        69.80 / 69.80     34.63 / 34.63     48.22 / 48.24     65.64 / 65.35     0.29
 ============ ======== ================= ================= ================= ================= ==========
 
-At TT and FF the largest difference is 1.04 ps for the top and 0.08 ps for the partition.
+At TT and FF the largest difference is 0.70 ps for the top and 0.28 ps for the partition.
 ``make handoff`` repeats this comparison for every view and fails on a difference over 2 ps.
 
 The views' setup and hold checks already contain the OCV derate, but their clock-to-output
@@ -161,13 +162,14 @@ are made.
 
 The SPEF is the flow's own extraction. On the revision A layouts it holds more capacitance
 than the sign-off run's extraction of the same layout with the same rules, so it is the
-more pessimistic of the two:
+more pessimistic of the two (totals of the nets' capacitance, and the median of the ratio
+over the nets of both files):
 
 ========= ======== ================= =================== =========================
 Level     Nets     Flow's SPEF       Sign-off extraction Per net, median
 ========= ======== ================= =================== =========================
-mfib_part 47,902   150.98 pF         142.44 pF           7.2% more
-mfib      33,582   75.99 pF          70.74 pF            8.4% more
+mfib_part 45,897   145.76 pF         137.29 pF           13.1% more
+mfib      34,701   75.35 pF          70.02 pF            13.4% more
 ========= ======== ================= =================== =========================
 
 The top's SPEF holds the top's nets only. The partitions' nets are in ``mfib_part.spef``,
@@ -272,21 +274,21 @@ It gives these arrivals after the edge at the pin:
 ============================================ ========== ========== ========== ==========
 Figure                                       Rev. A, SS Rev. A, FF Rev. B, SS Limit
 ============================================ ========== ========== ========== ==========
-mean arrival at the top's own registers      591.2 ps   394.8 ps   591.2 ps
-latest sink in the hierarchy                 635.7 ps   415.6 ps   634.0 ps   640 ps
-earliest sink in the hierarchy               558.0 ps   343.5 ps   558.6 ps
-skew over every register and macro pin       77.6 ps    72.1 ps    75.5 ps    120 ps
+mean arrival at the top's own registers      563.6 ps   374.7 ps   563.6 ps
+latest sink in the hierarchy                 615.3 ps   399.9 ps   615.3 ps   640 ps
+earliest sink in the hierarchy               531.9 ps   332.1 ps   531.8 ps
+skew over every register and macro pin       83.5 ps    67.8 ps    83.4 ps    120 ps
 ============================================ ========== ========== ========== ==========
 
-The latest sink is a pivot row of ``u_part1``, behind its clock gate. Revision B keeps the
-clock tree cells of revision A, and the ECO's resized cells beside the tree change its
-loads a little.
+The latest sink at SS is a bucket macro of ``u_part3``, and at FF a bucket data register of
+the same partition. Revision B keeps the clock tree cells of revision A, and the ECO's
+resized cells and registers change its loads a little.
 
 The Liberty views give the insertion for the chip's own clock driver, as a function of the
 slew at ``clk``. For a rising edge of zero slew at SS, the top's max
-clock tree path is 616.5 ps in revision A and 614.8 ps in revision B, and its min clock tree
-path 505.6 ps and 506.2 ps. With an ideal edge at the pin, the mean arrival at the top's own
-registers is 555.5 ps at SS, as the view's comparison above measured.
+clock tree path is 595.9 ps in both revisions, and its min clock tree path 477.6 ps. With an
+ideal edge at the pin, the mean arrival at the top's own registers is 528.2 ps at SS, as the
+view's comparison above measured.
 
 ``scan_clk`` is a 100 MHz shift clock on its own pin, asynchronous to ``clk`` and used only
 in shift mode, where it takes the same tree.
@@ -379,10 +381,11 @@ partition       2%              4 mW for each of its ten ``fakeram7_64x256``
 top             1%              3 mW for each of its four ``fakeram7_2048x39``
 =============== =============== ====================================================
 
-The measured drops stand in the sign-off run records: at release 1.1 the sign-off command
-reads 0.78% in the partition and 0.75% at the top on revision A, and 0.77% at the top on
-revision B (run record *Release 1.1*). The top's own check (``make ir-check``) reads 0.61%
-with the workload's activity.
+The measured drops stand in the sign-off run records: at release 1.2 the sign-off command
+reads 0.70% in the partition and 0.76% at the top on revision A, and 0.73% in the
+partition and 0.77% at the top on revision B (run record *Derated macro checks*). The
+top's own check (``make ir-check``) reads 0.60% with the workload's activity (0.62% at
+revision B).
 
 Obligations of the neighbours
 -----------------------------

@@ -244,12 +244,12 @@ Utilization counts standard cells (no fill, decap or tap) over the core less the
 and their halos (11,230 um\ :sup:`2`). The outline is sized for 62% in the routed layout,
 from the scan netlist's cell area grown by 8% for the clock tree, repair and hold buffers, as
 measured at the routed partition, and its height is set in steps of two rows so that the
-mirrored partitions keep the top's rail order. The routed layout reaches 62.6%. The figure
+mirrored partitions keep the top's rail order. The routed layout reaches 60.7%. The figure
 differs from the sign-off placement figure, which counts taps and macros too.
 
 Hold is repaired with a margin of 6 ps, the amount by which flat timing reads hold inside a
 partition worse than the partition alone, and the routed wires' own misses are repaired on the
-routed database. Of the partition's 8,435 hold buffers, 6,488 stand between a scan flop's
+routed database. Of the partition's 5,990 hold buffers, 4,035 stand between a scan flop's
 output and the next flop's scan input, where the capture clock arrives later than the launch.
 
 Pins
@@ -486,8 +486,8 @@ left for cells, or 9,100 um\ :sup:`2` of cells at 62%.
 =========================================== ==============================================================
 Figure                                      Value
 =========================================== ==============================================================
-partition, synthesized cells                28,281 and 10 macros (9,365 flip-flops, 85 clock gates)
-top's own logic, synthesized cells          17,860 and 4 macros (7,042 flip-flops, 50 clock gates)
+partition, synthesized cells                28,276 and 10 macros (9,365 flip-flops, 85 clock gates)
+top's own logic, synthesized cells          17,827 and 4 macros (7,042 flip-flops, 50 clock gates)
 ``ENTRIES_PER_BUCKET``                      16, the top of its range
 partition outline                           273.888 x 105.840 um (28,988 um\ :sup:`2`)
 die                                         715.8 x 358.6 um (2.0:1)

@@ -16,70 +16,73 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
 ## Targets and results
 
-Release 1.1 stays the release and the default of `make`. A compact top of at most
-200,000 um2 at 2:1 was tried in three outlines after it (record *Compact top outline* in
-`runs/`), and none reaches that size: with the result macros rotated in the spine (176,544
-um2) no router reaches their pins, and upright the best outline, the two macro pairs one above
-the other east of the partitions (`make TOP_MEMORIES=column`, 223,951 um2), misses the goal by
-12% and is no better than release 1.1 on the clock's insertion delay. The goal is open in
-`signoff/pending` at both revisions. No whole sign-off run was made of this commit, whose
-default build gives release 1.1's top byte for byte (its final DEF and GDS by checksum) and
-whose partition is release 1.1's; release 1.1, at its commit, is signed off as below.
-
-Release 1.1 is commit c1cb163. It differs from release 1.0 (commit e16d173) in the top's
-supply grid (commit 035279f), which mends the top's static IR drop as the sign-off command
-reads it, and in the comments, records and documents around it; the partitions' layouts are
-the same bytes. The figures come from the release run, one
-`make signoff SIGNOFF_FLAGS=--record` of a clean checkout of commit c1cb163 into an empty
-build folder (record *Release 1.1* in `runs/`). It holds the whole sign-off runs (`signoff
-run`, 4 jobs) of both levels and revisions, `build/signoff/mfib_part`, `build/signoff/mfib`,
-`build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in `runs/signoff.csv`, and
-the own checks `make own-checks` and `make own-checks-b` on the same layouts. Release 1.0 and
-a rebuild of it on another machine (records *Release 1.0* and *Rebuild on another machine*)
-were open on that IR drop.
+Release 1.2 is the layout that commit 5be9a79 and every later commit build. It differs from
+release 1.1 (commit c1cb163) in its constraints: the bucket and result macros, which have only a
+typical timing view, now carry the specification's 10% derate on their setup and hold checks
+as well as on their delays (commit fce0936). Both levels were laid out again under them, and
+revision B was built again by the ECO rounds, which now also change the registers that start
+late paths (record *Derated macro checks* in `runs/`). The figures come from four whole
+sign-off runs (`signoff run --record`, 4 jobs, 8 for the revision B top) of one build,
+`build/signoff/mfib_part`, `build/signoff/mfib`, `build/signoff/mfib_part_b` and
+`build/signoff/mfib_b`, recorded in `runs/signoff.csv`, and from `make own-checks` and
+`make own-checks-b` on the same layouts. They were made level by level, not by one
+`make signoff` of a clean checkout; a clean clone of commit 5be9a79 builds the same layout
+files. Setup and hold slacks are estimates: the paths into and out of the 44 macros, some
+within a few picoseconds of the worst, rest on their typical-only view, and the top reads the
+partitions through their timing views.
 
 | Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
 |---|---|---|---|---|---|
 | clock period | 769.2 ps (A), 740.7 ps (B) | 769.2 ps | 769.2 ps | 740.7 ps | 740.7 ps |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| setup slack, func, SS | >= 0 | +7.1 ps | +44.7 ps | +1.0 ps | +16.1 ps |
-| hold slack, worst mode and corner | >= 0 | +0.6 ps | +3.3 ps | +0.6 ps | +3.3 ps |
-| static IR drop, worst rail, sign-off command | 2% partition, 1% top | 0.78% | 0.75% | 0.81% | 0.77% |
-| static IR drop of the top, own check (`make ir-check`) | 1% | | 0.614% | | 0.638% |
-| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 64.6 ps | 57.1 ps | 62.3 ps | 57.1 ps |
-| flat clock insertion, SS | <= 640 ps | | 634.7 ps | | 633.0 ps |
-| flat clock skew, SS | <= 120 ps | | 78.3 ps | | 76.1 ps |
-| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +3.3 ps, hold +3.2 ps) | | met (setup +4.9 ps, hold +3.0 ps) |
-| SLVT share of cells | <= 32% | 14.0% | 12.4% | 14.2% | 12.4% |
-| instances changed by the ECO | <= 3% | | | 196 of 45,166 (0.43%) | 0 of 32,485 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (goal) | SIGNOFF PASS | SIGNOFF OPEN (goal) |
+| setup slack, func, SS (estimate) | >= 0 | +11.1 ps | +56.4 ps | +3.2 ps | +27.9 ps |
+| hold slack, worst mode and corner (estimate) | >= 0 | +4.4 ps | +2.6 ps | +4.4 ps | +2.6 ps |
+| static IR drop, worst rail, sign-off command | 2% partition, 1% top | 0.70% | 0.76% | 0.73% | 0.77% |
+| static IR drop of the top, own check (`make ir-check`) | 1% | | 0.599% | | 0.623% |
+| clock skew at the level's own registers (sign-off) | 120 ps through the hierarchy | 58.5 ps | 49.4 ps | 58.6 ps | 49.4 ps |
+| bus port registers from the mean clock arrival, SS (sign-off) | 5% of the period | 34.8 ps | 36.2 ps | 35.0 ps | 36.2 ps |
+| flat clock insertion, SS | <= 640 ps | | 615.3 ps | | 615.3 ps |
+| flat clock skew, SS | <= 120 ps | | 83.5 ps | | 83.4 ps |
+| flat timing, both modes, SS and FF | slack >= 0 | | met (setup +6.2 ps, hold +2.5 ps) | | met (setup +5.9 ps, hold +2.5 ps) |
+| SLVT share of cells | <= 32% | 15.2% | 10.5% | 15.3% | 10.5% |
+| instances changed by the ECO | <= 3% | | | 73 of 43,161 (0.17%) | 0 of 33,543 |
 | throughput, latency | 1 a clock, <= 16 | 100%, 14 cycles (bench) | same | same | same |
-| partition utilization, routed | 62% | 62.6% | | 62.6% | |
+| partition utilization, routed | 62% | 60.7% | | 60.7% | |
 | outline | about 2:1 | 273.888 x 105.840 um | 715.824 x 358.560 um (2.0:1) | same | same |
 | die area goal | 31,000 / 260,000 um2 | 28,988 um2 | 256,666 um2 | same | same |
 | die area goal of the compact top (open) | 200,000 um2 | | 256,666 um2; best compact outline 223,951 um2 | | same |
-| synthesized cells | 57,000 / 36,000 planned at most | 28,281 | 17,860 (own logic) | same | same |
+| synthesized cells | 57,000 / 36,000 planned at most | 28,276 | 17,827 (own logic) | same | same |
 | mutants caught, all / control | 85% / 70% | 93% / 95% | 100% / 95% | 93% / 95% | 100% / 95% |
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | same | same |
 | DRC and LVS | clean | clean | clean | clean | clean |
 
+Release 1.1 had setup slacks of +7.1, +44.7, +1.0 and +16.1 ps and hold slacks of +0.6, +3.3,
++0.6 and +3.3 ps in the same order, with the macros' checks at the view's 50 ps; the record
+*Derated macro checks* compares the two releases figure by figure. A compact top of at most
+200,000 um2 at 2:1 was tried in three outlines after release 1.1 (record *Compact top
+outline*), and none reaches that size: with the result macros rotated in the spine (176,544
+um2) no router reaches their pins, and upright the best outline, the two macro pairs one above
+the other east of the partitions (`make TOP_MEMORIES=column`, 223,951 um2), misses the goal by
+12%. That goal is open in `signoff/pending` at both revisions. The compact outline's figures
+in that record were taken under release 1.1's constraints.
+
 ## What is closed and what is open
 
-Both revisions are signed off at release 1.1: SIGNOFF PASS at `mfib_part` and `mfib` for
-revision A at 1.30 GHz and for revision B at 1.35 GHz, from the one release run, with no row
-in `signoff/pending` at that commit, and every own check passes at both revisions.
+Release 1.2 gives SIGNOFF PASS at `mfib_part` for both revisions. At `mfib` both revisions
+give SIGNOFF OPEN on the compact top's die-area goal alone: every check of the design passed
+(28 at revision A, and 29 at revision B, where the frozen-layout check is among them), and the
+goal's row in `signoff/pending` is the only item open. Every own check passes at both
+revisions.
 
 RTL freeze stands at commit cf017bf; the one RTL change since, commit 4b1a940, dropped the
 partition's `rtn_rd_valid` port, whose stuck-at-1 mutant survived because the top left the
-pin open. Netlist and layout freeze is declared at commit e16d173, the release: its layouts
-are the frozen reference of the revision B ECO, with the RTL, the latency of 14 cycles, the
-floorplan, the macro placement, the pins and their order and the clock tree cells as they
-stand there. It moved from commit 85dc845 when the top's clock port buffer went from a
-BUFx16f to a BUFx4f (commit 5f0caba), which brought the flat clock insertion under its limit,
-and the top's part of it moved again to commit c1cb163, release 1.1: the grid change of
-commit 035279f, whose reason is the sign-off IR report, laid the top's cells, clock tree and
-wires out anew on the same floorplan, macro placement, pins and pin order. The partition's
-layouts did not change. The 3% of revision B is taken against 45,166 instances of the
-partition and 32,485 of the top (fill, decap and taps aside).
+pin open. Netlist and layout freeze moves to release 1.2 (commit 5be9a79), since the derated
+macro checks, which the specification's timing budget asks for and the constraints had left
+out, changed the synthesized netlists and so every layout. Its layouts are the frozen
+reference of the revision B ECO, with the RTL, the latency of 14 cycles, the floorplan, the
+macro placement, the pins and their order and the clock tree cells as they stand there. The 3%
+of revision B is taken against 43,161 instances of the partition and 33,543 of the top (fill,
+decap and taps aside).
 
 Closed:
 
@@ -89,49 +92,46 @@ Closed:
   both levels, and the own check of the bucket macros' activity that catches the survivors no
   port shows;
 - a repeatable build: a stage reruns when the content of its inputs changes, the GDS carries
-  no time stamps, and the release run, CI's clean build, a trial build and a rebuild on
-  another machine gave the same files;
-- the partition's hold repair (8,435 hold buffers, from 16,555) and its outline at 62.6%
-  routed utilization;
+  no time stamps, and CI's clean builds gave the same files as the builds that were signed off;
+- the macros' setup and hold checks derated by 10% in every mode of both levels, met at both
+  revisions;
+- the partition's hold repair (5,990 hold buffers) and its outline at 60.7% routed
+  utilization;
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
-  timed in layout; the flow gate passes at both levels with no pending row;
-- the top's static IR drop at sign-off, 0.75% on each rail at revision A against its 1% share,
-  by M7 straps that cross every partition supply pin within 0.064 um of its middle and V6
-  arrays of 3 x 7 cuts (record *Top grid at the partitions' supply pins*), where release 1.0
-  read about 4% and listed it as a `tool:` row;
+  and scan inputs timed in layout over the shift period; the flow gate passes at both levels
+  with no pending row;
+- the top's static IR drop at sign-off within its 1% share, by M7 straps that cross every
+  partition supply pin within 0.064 um of its middle and V6 arrays of 3 x 7 cuts (record *Top
+  grid at the partitions' supply pins*);
 - the partition and the top of both revisions, the flat clock tree and flat timing across
   the hierarchy in both modes at SS and FF, the scan shift through all 40 chains, the reset
   X-check and the SLVT share, on both revisions;
-- revision B by three ECO rounds at the partition (196 instances, 0.43%, each round proved
-  equivalent) and none at the top;
+- revision B by ECO rounds at the partition (73 instances, 0.17%, of them 24 registers given
+  the SLVT or the size 4 flop in place, each round proved equivalent) and none at the top;
 - the hand-off views of both revisions and levels (`make handoff`);
 - CI from a clean checkout through routing, GDS and the ECO at both levels, 23 steps.
 
 Open: the compact top's die area of at most 200,000 um2 (`mfib:goals:die_area_um2` and
-`mfib_b:goals:die_area_um2` in `signoff/pending`). The default outline is release 1.1's,
-256,666 um2. The three outlines tried, their figures and what limits them are in the record
-*Compact top outline* and in rows R15 to R24 of the design review: no router reaches the
-result macros' pins when the macros are rotated, and upright they need at least about 221,300
-um2 at 2:1 within 0.1. The best compact outline that routes stays buildable (`make
-TOP_MEMORIES=column`); its revision A top had one whole sign-off run (`make signoff
-TOP_MEMORIES=column` of commit 94e4ac2), in which every check of the design passed, setup at
-+85.4 ps and hold at +2.1 ps, the record check failed on the figures that the outline changes,
-and the goal stayed open. Its revision B was built by the same ECO rounds, which changed none
-of the top's instances, and its top's whole sign-off run (`signoff run` of
-`signoff/mfib_b.toml` on the same build) ended the same way (setup +56.8 ps,
-hold +2.1 ps, IR 0.77%, every check of the design passed, the record check failed and the goal
-open); its own checks passed.
+`mfib_b:goals:die_area_um2` in `signoff/pending`). The default outline is 256,666 um2. The
+three outlines tried, their figures and what limits them are in the record *Compact top
+outline* and in rows R15 to R24 of the design review: no router reaches the result macros'
+pins when the macros are rotated, and upright they need at least about 221,300 um2 at 2:1
+within 0.1. The best compact outline that routes stays buildable (`make
+TOP_MEMORIES=column`); its whole sign-off runs were made under release 1.1's constraints only:
+every check of the design passed, the record check failed on the figures that the outline
+changes, and the goal stayed open at both revisions.
 
-Noticed and left as they are: the partition's global route leaves 2,449 tracks of overflow,
-over the bucket macros on M6, which detailed routing clears; the partition's own skew (64.6 ps
-at sign-off) is over its 50 ps share of the 120 ps budget, which the whole tree meets; the die
-keeps its 2:1 outline with a spine of 144.7 um where the wires need about 35 um; the short M7
-supply pair at x = 295.6 um is one that the grid generator adds off the pitch in the channel
-between the partitions' halos (record *Top grid at the partitions' supply pins*), and the
-straps of the pitch are complete; the own IR check with 0.2 activity on every net and no
-workload, a case that is not the specification's, reads 0.991% on the new grid (1.143% on
-release 1.0's), at clock leaf buffers beside the result macros, within 0.01 point of the top's
-1% share.
+Noticed and left as they are: the partition's global route ends with a congestion total of
+9,216 (2,449 at release 1.1), 6,540 of it on M6, which detailed routing clears; the
+partition's own skew (58.5 ps at sign-off) is over its 50 ps share of the 120 ps budget, which
+the whole tree meets; the top's bus port registers stand 36.2 ps from the mean clock arrival
+at revision B, against the 37.0 ps that its period allows, since the clock tree step balances
+the west strip's tap on its placement estimate and the routed tree brings the strip's
+registers later; the partition's output registers stand up to 150 um from their pins, which
+the ECO's register changes make up for at revision B; the die keeps its 2:1 outline with a
+spine of 144.7 um where the wires need about 35 um; the short M7 supply pair at x = 295.6 um
+is one that the grid generator adds off the pitch in the channel between the partitions'
+halos, and the straps of the pitch are complete.
 
 ## Building
 
@@ -146,7 +146,7 @@ default `/opt/orfs/flow`) with its ASAP7 platform, a Python with KLayout's modul
 | `make eco-part`, `make eco-top` | revision B: the ECO rounds on copies of the routed revision A databases |
 | `make handoff` | the hand-off views of both revisions and levels in `build/handoff/` |
 | `make pictures` | the cell and congestion pictures of both levels |
-| `make TOP_MEMORIES=column` (or `spine`) | the top with a compact arrangement of its result macros in place of release 1.1's row (record *Compact top outline*); `spine` stops at global routing |
+| `make TOP_MEMORIES=column` (or `spine`) | the top with a compact arrangement of its result macros in place of the default row (record *Compact top outline*); `spine` stops at global routing |
 | `make ci` | the test command, run by `.ci/run`: bench, mutants, synthesis, layout through routing and GDS, the flow's gate, equivalence, early sign-off, floorplan check, reset X-check, macro activity check, scan shift, clock tree, flat timing, SLVT share and the ECO of both levels; it ends with a line `N passed, N failed` |
 | `make signoff` | both revisions built where their inputs changed, the sign-off command on each partition and then its top, and the own checks of each revision (`make own-checks`, `make own-checks-b`), the top's IR-drop check (`make ir-check`, `make ir-check-b`) among them |
 
