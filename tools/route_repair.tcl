@@ -17,10 +17,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The wires on global routes were estimated a little short of their extraction, so a few ends
 # miss by some picoseconds once routed. Hold repair pads only the ends under its margin: left to
 # itself it also padded the many ends that meet hold narrowly, 9,571 buffers at the top.
-# Slew and capacitance are repaired only where ROUTED_SLEW_REPAIR is 1. At the top the repair wants
-# sharper edges on five nets into the partitions, against crosstalk, and buffered them twice each
-# without clearing them; no limit fails there. In the partition, left alone, six pins stayed over
-# the 320 ps slew limit at SS.
+# Slew and capacitance are repaired only where ROUTED_SLEW_REPAIR is 1, the partition, whose
+# setup repair leaves a few pins over the slew limit. At the top the repair wants sharper edges
+# on five nets into the partitions, against crosstalk, and buffered them twice each without
+# clearing them; no limit fails there.
 set design_args [expr { [info exists ::env(ROUTED_SLEW_REPAIR)] && $::env(ROUTED_SLEW_REPAIR) ? {} : {-skip_design} }]
 repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 2 -hold_args -hold_missed_only {*}$design_args \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
