@@ -203,10 +203,9 @@ if { [dict get $::floorplan level] == "top" } {
 
   # port registers near the mean
   # Sign-off holds the registers at the bus ports within 5% of the period of the mean arrival at
-  # the registers. Under a strip's tap the builder's tree spread them by some 50 ps: in one build
-  # the request valid and opcode registers came 48 ps after the mean, behind a BUFx4. The clock
-  # buffers between a late one and its tap take the next size up, nearest the register first,
-  # until it is within 2% of the period.
+  # the registers, and the builder's tree under a strip's tap spreads them further than that.
+  # The clock buffers between a late one and its tap take the next size up, nearest the register
+  # first, until it is within 2% of the period on the placement estimate.
   set tap_names [lmap tap $taps { [lindex $tap 0] getName }]
   set port_registers [dict create]
   foreach path_end [find_timing_paths -from [get_ports $::env(PORT_SKEW_INPUTS)] -path_delay max \
