@@ -50,7 +50,7 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-26  none      mfib_part  B, routed, pins  -30.5      -649.9   +3.0     n/r      0     n/a       2026-12-26-macro-check-derate.rst
 2026-12-26  3c2d948   mfib_part  sign-off, PASS   +11.1      0        +4.4     9,216    0     6,818     2026-12-26-macro-check-derate.rst
 2026-12-26  161cc18   mfib_part  B, sign-off PASS +3.2       0        +4.4     9,216    0     6,818     2026-12-26-macro-check-derate.rst
-2026-12-26  a004fd4   mfib       routed, skew     +67.9      0        +2.5     n/r      0     n/a       2026-12-26-macro-check-derate.rst
+2026-12-26  20f82a1   mfib       routed, skew     +67.9      0        +2.5     n/r      0     n/a       2026-12-26-macro-check-derate.rst
 2026-12-26  5be9a79   mfib       sign-off, OPEN   +56.4      0        +2.6     7        0     5,103     2026-12-26-macro-check-derate.rst
 2026-12-26  5be9a79   mfib       B, sign-off OPEN +27.9      0        +2.6     7        0     5,103     2026-12-26-macro-check-derate.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
