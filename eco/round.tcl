@@ -185,7 +185,8 @@ if { $moved > 0 } {
 }
 
 # incremental routing
-# A swap between LVT and SLVT keeps the cell's layout and pins, so its nets keep their wires.
+# A swap between LVT and SLVT keeps the cell's layout and pins, so its nets keep their wires. A
+# register of a new size has its clock net routed again too; every other cell on a clock net is held.
 set nets [dict create]
 foreach inst [concat $new_cells $resized_cells] {
   set name [$inst getName]
@@ -198,31 +199,13 @@ foreach inst [concat $new_cells $resized_cells] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set nets [$net getName] $net
     }
   }
 }
 foreach name $reroute {
   dict set nets $name [$block findNet $name]
-}
-foreach name [dict keys $sized_registers] {
-  set inst [$block findInst $name]
-  if { [[$inst getMaster] getName] == [dict get $sized_registers $name] } {
-    dict unset sized_registers $name
-    continue
-  }
-  regsub {_ASAP7_75t_S?L$} [dict get $sized_registers $name] "" before
-  regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] "" after
-  if { $before == $after } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
-      dict set nets [$net getName] $net
-    }
-  }
 }
 dict for {name net} $nets {
   if { [$net getWire] != "NULL" } {
