@@ -48,7 +48,7 @@ flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl
 	  for corner in $(CLOCK_CORNERS); do \
 	    libs="$(SLOW_LIBS)"; \
 	    if [ $$corner = FF ]; then libs="$(FAST_LIBS)"; fi; \
-	    $(clock_period_env)MODE=$$mode CORNER=$$corner SDC=constraints/mfib_$$mode.sdc \
+	    $(clock_period_env)MODE=$$mode CORNER=$$corner SDC=constraints/mfib_$$mode.sdc PART_SDC=constraints/mfib_part_$$mode.sdc \
 	      LIBS="$$libs $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeram7_2048x39.lib" \
 	      TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v TOP_SPEF=$(CLOCK_TOP_RESULTS)/6_final.spef \
 	      PART_NETLIST=$(CLOCK_PART_RESULTS)/6_final.v PART_SPEF=$(CLOCK_PART_RESULTS)/6_final.spef PART_DESIGN=mfib_part \
