@@ -3,7 +3,7 @@ proc fail { message } {
   exit 1
 }
 
-set ::required {CORNER MODE SDC LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN}
+set ::required {CORNER MODE SDC PART_SDC LIBS TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF PART_DESIGN}
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Parasitics come first: the port delays count from the register that arrives nearest the mean
@@ -37,6 +37,31 @@ rename all_registers_flat all_registers
 if { $read } {
   fail "constraints: $message"
 }
+
+# The partition's macros carry the derates of the partition's own constraints for the mode. Those
+# constraints name ports that the flat design lacks, so only their library cell derates are read.
+set derates 0
+if { [catch { open $::env(PART_SDC) } file] } {
+  fail "partition constraints: $file"
+}
+foreach line [split [read $file] \n] {
+  if { ![regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+([^]\s]+)\]} $line -> pattern] } {
+    continue
+  }
+  # an empty cell list would make the derate global
+  if { [llength [get_lib_cells -quiet $pattern]] == 0 } {
+    fail "no library cell $pattern for '$line'"
+  }
+  if { [catch { eval $line } message] } {
+    fail "partition derate '$line': $message"
+  }
+  incr derates
+}
+close $file
+if { $derates == 0 } {
+  fail "no library cell derate in $::env(PART_SDC)"
+}
+puts "$mode $corner corner: $derates library cell derates from $::env(PART_SDC)"
 
 # A period given for clk must be the one that the constraints created, since a mode's SDC may
 # ignore ::clk_period. The shift mode has no clk, so there it is not checked.
