@@ -551,6 +551,7 @@ scan shift simulation             a pattern through every chain, with the invers
                                   the Test section
 four-state simulation             no unknown on ``rsp_valid`` or ``rsp_data`` once the first
                                   reset has taken hold
-flat timing                       setup and hold across the hierarchy on the routed levels
+flat timing                       setup and hold across the hierarchy on the routed levels,
+                                  with the macro derates of both levels' constraints
 insertion and skew                insertion and skew through the hierarchy at every corner
 ================================= ==========================================================

@@ -146,6 +146,9 @@ The own checks pass at both revisions::
   SLVT 15.2% / 10.5% (A), 15.3% / 10.5% (B); ECO 73 of 43,161 and 0 of 33,543 instances
   XCHECK PASS (RTL and netlists), ENABLE CHECK PASS, SCAN SHIFT PASS, floorplan 31 and 45 passed
 
+Flat timing in these runs read the bucket macros without their derates; with them (record
+*Flat timing with the bucket macros derated*) the figures above are unchanged.
+
 At release 1.1 flat insertion was 634.7 ps and flat skew 78.3 ps (B 633.0 and 76.1 ps).
 
 Not checked

@@ -86,6 +86,9 @@ output registers next to their pins; it was not kept, and no commit holds it. Th
 route totals were not read. From these rows on, the partition's overflow figure is the
 global route's last congestion total.
 
+Flat timing of the release 1.2 layouts with the bucket macros' derates, which changes no
+layout, has its record in ``2026-12-26-flat-timing-derate.rst``.
+
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
 layouts of commit 5be9a79 (release 1.2) by unit, and ``mfib_part_congestion.png`` and
 ``mfib_congestion.png`` their global routes' congestion (``make pictures``, by

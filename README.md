@@ -16,20 +16,19 @@ revision B reaches 1.35 GHz by timing ECO on revision A's routed layouts.
 
 ## Targets and results
 
-Release 1.2 is the layout that commit 5be9a79 and every later commit build. It differs from
-release 1.1 (commit c1cb163) in its constraints: the bucket and result macros, which have only a
-typical timing view, now carry the specification's 10% derate on their setup and hold checks
-as well as on their delays (commit fce0936). Both levels were laid out again under them, and
-revision B was built again by the ECO rounds, which now also change the registers that start
-late paths (record *Derated macro checks* in `runs/`). The figures come from four whole
-sign-off runs (`signoff run --record`, 4 jobs, 8 for the revision B top) of one build,
-`build/signoff/mfib_part`, `build/signoff/mfib`, `build/signoff/mfib_part_b` and
-`build/signoff/mfib_b`, recorded in `runs/signoff.csv`, and from `make own-checks` and
-`make own-checks-b` on the same layouts. They were made level by level, not by one
-`make signoff` of a clean checkout; a clean clone of commit 5be9a79 builds the same layout
-files. Setup and hold slacks are estimates: the paths into and out of the 44 macros, some
-within a few picoseconds of the worst, rest on their typical-only view, and the top reads the
-partitions through their timing views.
+Release 1.2 is the layout that commit 5be9a79 and every later commit build. The bucket and
+result macros, which have only a typical timing view, carry the specification's 10% derate on
+their delays and on their setup and hold checks at both levels and in flat timing. The
+sign-off figures come from four whole sign-off runs (`signoff run --record`, 4 jobs, 8 for the
+revision B top) of one build, `build/signoff/mfib_part`, `build/signoff/mfib`,
+`build/signoff/mfib_part_b` and `build/signoff/mfib_b`, recorded in `runs/signoff.csv`, and the
+own checks' figures from `make own-checks` and `make own-checks-b` on the same layouts (flat
+timing from its run of commit 75cbfb1, record *Flat timing with the bucket macros derated*
+in `runs/`). They were made level by level, not by one `make signoff` of a clean checkout; a
+clean clone of commit 5be9a79 builds the same layout files. Setup and hold slacks are
+estimates: the paths into and out of the 44 macros, some within a few picoseconds of the
+worst, rest on their typical-only view, and the top reads the partitions through their
+timing views.
 
 | Target | Limit | Rev. A `mfib_part` | Rev. A `mfib` | Rev. B `mfib_part` | Rev. B `mfib` |
 |---|---|---|---|---|---|
@@ -56,16 +55,6 @@ partitions through their timing views.
 | coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | same | same |
 | DRC and LVS | clean | clean | clean | clean | clean |
 
-Release 1.1 had setup slacks of +7.1, +44.7, +1.0 and +16.1 ps and hold slacks of +0.6, +3.3,
-+0.6 and +3.3 ps in the same order, with the macros' checks at the view's 50 ps; the record
-*Derated macro checks* compares the two releases figure by figure. A compact top of at most
-200,000 um2 at 2:1 was tried in three outlines after release 1.1 (record *Compact top
-outline*), and none reaches that size: with the result macros rotated in the spine (176,544
-um2) no router reaches their pins, and upright the best outline, the two macro pairs one above
-the other east of the partitions (`make TOP_MEMORIES=column`, 223,951 um2), misses the goal by
-12%. That goal is open in `signoff/pending` at both revisions. The compact outline's figures
-in that record were taken under release 1.1's constraints.
-
 ## What is closed and what is open
 
 Release 1.2 gives SIGNOFF PASS at `mfib_part` for both revisions. At `mfib` both revisions
@@ -74,15 +63,12 @@ give SIGNOFF OPEN on the compact top's die-area goal alone: every check of the d
 goal's row in `signoff/pending` is the only item open. Every own check passes at both
 revisions.
 
-RTL freeze stands at commit cf017bf; the one RTL change since, commit 4b1a940, dropped the
-partition's `rtn_rd_valid` port, whose stuck-at-1 mutant survived because the top left the
-pin open. Netlist and layout freeze moves to release 1.2 (commit 5be9a79), since the derated
-macro checks, which the specification's timing budget asks for and the constraints had left
-out, changed the synthesized netlists and so every layout. Its layouts are the frozen
-reference of the revision B ECO, with the RTL, the latency of 14 cycles, the floorplan, the
-macro placement, the pins and their order and the clock tree cells as they stand there. The 3%
-of revision B is taken against 43,161 instances of the partition and 33,543 of the top (fill,
-decap and taps aside).
+RTL freeze is at commit cf017bf, and commit 4b1a940 is the one RTL change since (the
+partition's `rtn_rd_valid` port removed). Netlist and layout freeze is at commit 5be9a79
+(release 1.2). Its layouts are the frozen reference of the revision B ECO, with the RTL, the
+latency of 14 cycles, the floorplan, the macro placement, the pins and their order and the
+clock tree cells as they stand there. The 3% of revision B is taken against 43,161 instances
+of the partition and 33,543 of the top (fill, decap and taps aside).
 
 Closed:
 
@@ -93,8 +79,8 @@ Closed:
   port shows;
 - a repeatable build: a stage reruns when the content of its inputs changes, the GDS carries
   no time stamps, and CI's clean builds gave the same files as the builds that were signed off;
-- the macros' setup and hold checks derated by 10% in every mode of both levels, met at both
-  revisions;
+- the macros' setup and hold checks derated by 10% in every mode of both levels and in flat
+  timing, met at both revisions;
 - the partition's hold repair (5,990 hold buffers) and its outline at 60.7% routed
   utilization;
 - the scan-only paths out of the functional mode, with their proof, and the scan enables
@@ -122,7 +108,7 @@ every check of the design passed, the record check failed on the figures that th
 changes, and the goal stayed open at both revisions.
 
 Noticed and left as they are: the partition's global route ends with a congestion total of
-9,216 (2,449 at release 1.1), 6,540 of it on M6, which detailed routing clears; the
+9,216, 6,540 of it on M6, which detailed routing clears; the
 partition's own skew (58.5 ps at sign-off) is over its 50 ps share of the 120 ps budget, which
 the whole tree meets; the top's bus port registers stand 36.2 ps from the mean clock arrival
 at revision B, against the 37.0 ps that its period allows, since the clock tree step balances
