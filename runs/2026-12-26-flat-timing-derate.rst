@@ -50,9 +50,9 @@ derates and then with the macros set back to the general 5% and no check derate
 Revision, corner, endpoint                                                  check     derated   without
 =========================================================================== ========= ========= =========
 A SS setup, ``u_part1/u_buckets.g_macro[0].u_ram.u_macro/wd_in[145]``       -55.00    +15.02    +20.02
-A FF hold, ``u_part0/u_buckets.g_macro[5].u_ram.u_macro/wd_in[170]``       55.00     +8.83     +13.83
+A FF hold, ``u_part0/u_buckets.g_macro[5].u_ram.u_macro/wd_in[170]``        55.00     +8.83     +13.83
 B SS setup, ``u_part0/u_buckets.g_macro[0].u_ram.u_macro/wd_in[145]``       -55.00    +6.99     +11.99
-B FF hold, ``u_part0/u_buckets.g_macro[5].u_ram.u_macro/wd_in[170]``       55.00     +8.82     +13.82
+B FF hold, ``u_part0/u_buckets.g_macro[5].u_ram.u_macro/wd_in[170]``        55.00     +8.82     +13.82
 =========================================================================== ========= ========= =========
 
 The setup paths start at ``s3_high[64]`` and the hold paths at ``u_buckets.write_select[9]``.

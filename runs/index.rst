@@ -53,6 +53,8 @@ Date        Commit    Level      Stage reached    WNS        TNS      Hold     O
 2026-12-26  20f82a1   mfib       routed, skew     +67.9      0        +2.5     n/r      0     n/a       2026-12-26-macro-check-derate.rst
 2026-12-26  5be9a79   mfib       sign-off, OPEN   +56.4      0        +2.6     7        0     5,103     2026-12-26-macro-check-derate.rst
 2026-12-26  5be9a79   mfib       B, sign-off OPEN +27.9      0        +2.6     7        0     5,103     2026-12-26-macro-check-derate.rst
+2026-12-26  75cbfb1   flat       flat timing      +6.2       0        +2.5     n/a      n/a   n/a       2026-12-26-flat-timing-derate.rst
+2026-12-26  75cbfb1   flat       B, flat timing   +5.9       0        +2.5     n/a      n/a   n/a       2026-12-26-flat-timing-derate.rst
 =========== ========= ========== ================ ========== ======== ======== ======== ===== ========= ===================================
 
 Overflow is the global router's final count of tracks over capacity, read from the last
@@ -86,8 +88,8 @@ output registers next to their pins; it was not kept, and no commit holds it. Th
 route totals were not read. From these rows on, the partition's overflow figure is the
 global route's last congestion total.
 
-Flat timing of the release 1.2 layouts with the bucket macros' derates, which changes no
-layout, has its record in ``2026-12-26-flat-timing-derate.rst``.
+The "flat" rows are flat timing across the hierarchy on the release 1.2 layouts, with the
+bucket macros' derates (``2026-12-26-flat-timing-derate.rst``); they change no layout.
 
 Pictures: ``mfib_part_units.png`` and ``mfib_units.png`` draw the standard cells of the
 layouts of commit 5be9a79 (release 1.2) by unit, and ``mfib_part_congestion.png`` and
